@@ -5,14 +5,22 @@ GATE_FANOUT ?= 28
 GATE_SPAN ?= 30
 # How far the macros' clock leads their feeding registers at the fast corner (ps)
 MACRO_CLOCK_LEAD ?= 25
-# Hold margin of the repairs after the tree (ps)
-CTS_HOLD_MARGIN ?= 5
+# Hold margin of the repairs after the tree (ps). The first route lost
+# 6.6 ps of hold on scan paths between global route and extraction.
+CTS_HOLD_MARGIN ?= 10
+# Slew and capacitance margin of the electrical repairs (percent). Routed
+# wires load the drivers more than the estimates: the first route had 100
+# pins up to 58 ps over the 320 ps slew limit at SS.
+SLEW_MARGIN ?= 20
 ROUTE_ITERATIONS ?= 40
+# Hold margin of the repair on extracted parasitics (ps)
+ECO_HOLD_MARGIN ?= 3
 
 CTS_ENV = --env SFA_GATE_FANOUT=$(GATE_FANOUT) --env SFA_GATE_SPAN=$(GATE_SPAN) \
-	--env SFA_MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) --env SFA_CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN)
+	--env SFA_MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) --env SFA_CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
+	--env SFA_SLEW_MARGIN=$(SLEW_MARGIN)
 
-.PHONY: cts global-route detail-route finish backend route-image
+.PHONY: cts global-route detail-route eco finish backend route-image
 
 backend: finish
 
@@ -24,15 +32,21 @@ cts: detail-place
 # Routing
 global-route: cts
 	$(STAGE) 5_1_global_route global_route $(BUILD)/4_1_cts.odb $(SCRIPTS)/backend.tcl \
-		$(SDCS) --env SFA_CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN)
+		$(SDCS) --env SFA_CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) --env SFA_SLEW_MARGIN=$(SLEW_MARGIN)
 
 detail-route: global-route
 	$(STAGE) 5_2_detail_route detail_route $(BUILD)/5_1_global_route.odb $(SCRIPTS)/backend.tcl \
 		$(SDCS) --env SFA_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
+# Repair on the routed database
+eco: detail-route
+	$(STAGE) 5_3_eco eco $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.drc.rpt \
+		$(SCRIPTS)/backend.tcl $(SDCS) --env SFA_SLEW_MARGIN=$(SLEW_MARGIN) \
+		--env SFA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --env SFA_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
 # Filler, final database, DEF, netlist and GDS
-finish: detail-route
-	$(STAGE) final finish $(BUILD)/5_2_detail_route.odb $(SCRIPTS)/backend.tcl \
+finish: eco
+	$(STAGE) final finish $(BUILD)/5_3_eco.odb $(SCRIPTS)/backend.tcl \
 		$(SCRIPTS)/check_gds.py $(SDCS) --output $(BUILD)/final.gds
 
 # Picture of the routed layout from the GDS

@@ -95,7 +95,8 @@ proc cluster_ungated {port limit span master_name} {
             incr sy $y
         }
         set count [llength $cluster]
-        set buffer [odb::dbInst_create [block] $master "${port}_cluster$index"]
+        # Instance and net need different names, or the netlist won't read.
+        set buffer [odb::dbInst_create [block] $master "${port}_cluster${index}_buf"]
         [$buffer findITerm A] connect $net
         set output [odb::dbNet_create [block] "${port}_cluster$index"]
         $output setSigType CLOCK

@@ -76,7 +76,7 @@ read_constraints func 1
 # repair and hold repair leave scan_en free, so that the clones' test enables
 # are buffered and the shift paths are repaired too.
 read_constraints func 1
-repair_design
+repair_design -slew_margin $::env(SFA_SLEW_MARGIN) -cap_margin $::env(SFA_SLEW_MARGIN)
 read_constraints func 0
 repair_timing -setup -setup_margin $::env(SFA_SETUP_MARGIN) -skip_crit_vt_swap
 read_constraints func 1

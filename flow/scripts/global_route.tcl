@@ -22,7 +22,7 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
 estimate_parasitics -global_routing
 global_route -start_incremental
 read_constraints func 1
-repair_design
+repair_design -slew_margin $::env(SFA_SLEW_MARGIN) -cap_margin $::env(SFA_SLEW_MARGIN)
 read_constraints func 0
 repair_timing -setup -setup_margin $::env(SFA_SETUP_MARGIN) -skip_crit_vt_swap
 read_constraints func 1
