@@ -108,6 +108,7 @@ clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(WORK)
 
 include flow/backend.mk
+include flow/views.mk
 -include flow/checks.mk
 include flow/signoff.mk
 include flow/ci.mk

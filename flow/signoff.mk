@@ -2,7 +2,8 @@
 # and the project's own checks. It takes hours, so CI does not run it.
 
 VT_STAGE ?= final
-SIGNOFF_CHECKS := signoff-run check-floorplan-final vt-share check-scan check-xprop
+SIGNOFF_CHECKS := signoff-run check-floorplan-final vt-share check-scan check-xprop \
+	views-write check-views
 
 .PHONY: signoff signoff-run check-floorplan-final vt-share
 
