@@ -499,8 +499,32 @@ Floorplan
 
 The outline is a 2:1 rectangle with the long edges north and south. It is
 sized so that the cells after the scan swap, the tap cells and the macros fill
-54% of the core at the floorplan. The floorplan notes derive the figure. Data
-flows west to east in bands:
+54% of the core at the floorplan. The floorplan notes derive the figure. The
+outline was fixed at RTL freeze from the synthesized netlist of the frozen RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 270.54
+     - 135.27
+     - 36,596
+   * - die
+     - 272.70
+     - 137.43
+     - 37,477
+
+The cells after the scan swap (7,070.9 um2), the 4,156 tap cells (121.2 um2)
+and the six macros (12,576.5 um2) take 19,768.6 um2. Divided by 0.54 this is
+36,608 um2, and a 2:1 core of that area is 135.29 um high, which rounds to 501
+rows of 0.27 um. The core then fills to 54.02%. The die adds four rows
+(1.08 um) on every side.
+
+Data flows west to east in bands:
 
 .. list-table::
    :header-rows: 1

@@ -28,3 +28,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.counters_req", "u_core_regs.refresh_req", "u_core_regs.settings_ack", "u_ring.counters_ack", "u_ring.settings_req"]
+reason = "request and acknowledge toggles of the settings and counter handshakes, each taken by a two-flop sfa_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.settings"]
+to = ["u_core_regs.settings", "u_core_regs.restart"]
+reason = "the settings bus is held while settings_req crosses; the core takes it only in the cycle after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.counters"]
+to = ["u_ring.copies"]
+reason = "the counter bus is loaded only after the acknowledge crosses back and is then held; the ring copies it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "asynchronous reset pin into the three-flop sfa_reset_sync of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+reason = "asynchronous reset pin into the three-flop sfa_reset_sync of ring_clk"
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[44]", "rpt_data[45]", "rpt_data[46]"]
+reason = "the report's hypothesis field is 0 when N_HYP is 1, since only hypothesis 0 is built"
+
+# Outline fixed at RTL freeze (specification, Floorplan)
+[[goal]]
+figure = "core_width_um"
+min = 270.53
+max = 270.55
+
+[[goal]]
+figure = "core_height_um"
+min = 135.26
+max = 135.28
+
+[[goal]]
+figure = "die_width_um"
+min = 272.69
+max = 272.71
+
+[[goal]]
+figure = "die_height_um"
+min = 137.42
+max = 137.44
