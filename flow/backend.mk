@@ -13,8 +13,10 @@ CTS_HOLD_MARGIN ?= 10
 # pins up to 58 ps over the 320 ps slew limit at SS.
 SLEW_MARGIN ?= 20
 ROUTE_ITERATIONS ?= 40
-# Hold margin of the repair on extracted parasitics (ps)
-ECO_HOLD_MARGIN ?= 3
+# Margins of the repair on extracted parasitics, which fixes misses only
+# (percent of the slew and capacitance limits, ps of hold)
+ECO_SLEW_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
 
 CTS_ENV = --env SFA_GATE_FANOUT=$(GATE_FANOUT) --env SFA_GATE_SPAN=$(GATE_SPAN) \
 	--env SFA_MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) --env SFA_CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
@@ -41,7 +43,7 @@ detail-route: global-route
 # Repair on the routed database
 eco: detail-route
 	$(STAGE) 5_3_eco eco $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.drc.rpt \
-		$(SCRIPTS)/backend.tcl $(SDCS) --env SFA_SLEW_MARGIN=$(SLEW_MARGIN) \
+		$(SCRIPTS)/backend.tcl $(SDCS) --env SFA_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 		--env SFA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --env SFA_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 # Filler, final database, DEF, netlist and GDS
