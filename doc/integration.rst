@@ -8,12 +8,42 @@ program it and time it.
 Views
 -----
 
-``make backend`` writes the routed database and its views into ``build/sfa``:
-``final.gds``, ``final.def`` and the netlist ``final.v``. The abstract (LEF),
-the timing models (Liberty, one session per corner), the parasitics (SPEF) and
-the hand-off copy of the constraints are not built yet. When they are, the
-timing models will be written from an SDC without driving cells on the clock
-ports, so that their arcs do not include the clock port's driver.
+``make views`` builds the routed database if needed and writes the hand-off
+views into ``build/sfa/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``sfa.gds``
+     - layout, standard cells as instances, the macros as their kit views
+   * - ``sfa.v``
+     - routed netlist without filler and tap cells
+   * - ``sfa.lef``
+     - abstract with signal pins on M4 and M5, supply pins on M9, and
+       obstructions on M1 to M8
+   * - ``sfa_slow.lib``, ``sfa_fast.lib``
+     - timing models at SS and FF
+   * - ``sfa.spef``
+     - parasitics of the routed wires (the kit has one set of extraction
+       rules, so one file serves both corners)
+   * - ``sfa.sdc``
+     - the functional-mode constraints
+   * - ``sfa_model.sdc``
+     - the copy that the timing models were written from
+
+Each timing model is written in an OpenROAD session that has only its own
+corner loaded, because with both loaded the fast model takes the slow
+clock-to-output and hides hold misses at the top level. The models are also
+written without the SDC's driving cell, so that their arcs do not contain the
+clock port's driver (about 27 ps at SS), which the top level adds with its
+own. ``make check-views`` reads every view back and checks that the fast
+model's clock-to-output is below the slow one's. The SDC sources the sign-off
+tool's ``sdc.tcl`` for the port budgets, so the top level needs that tool
+installed or must replace the two ``at_mean_arrival`` lines with its own clock
+arrival. Paths that touch the SRAM macros rest on their typical-only Liberty
+and are estimates.
 
 Placement and supply
 --------------------
@@ -36,8 +66,10 @@ Clocks and resets
 
 ``core_clk`` (889 ps) and ``ring_clk`` (10 ns) are asynchronous. Both must run
 while their reset is asserted. Each reset is synchronized inside the block, so
-the resets may be driven from any source, in any order. The minimum lengths
-are in the interface specification.
+the resets may be driven from any source. At power-up the core reset must be
+released at least 5 ``ring_clk`` cycles after the ring reset. After that
+either reset may be asserted alone at any time. The minimum lengths are in the
+interface specification.
 
 Programming
 -----------

@@ -345,11 +345,9 @@ the ring reset has acted, and the core would take a copy of a held bus that
 was never written. The first reset after power-up must therefore assert both
 pins together and release ``core_rst_n`` at least 5 ``ring_clk`` cycles after
 ``ring_rst_n``. After that, either reset may be applied alone or together with
-the other, in any order. The lengths cover the
-synchronizer flush, one edge of every clock-gated bank, and the
-synchronizers of the crossing handshakes. After power-up the resets may be
-applied alone or together, in any order, and at any point of a transfer
-between the clocks.
+the other, in any order, and at any point of a transfer between the clocks.
+The minimum lengths cover the synchronizer flush, one edge of every
+clock-gated bank, and the synchronizers of the crossing handshakes.
 
 ``snap_ready``, ``rpt_valid`` and ``ring_out_valid`` are cleared one edge before
 the rest of their domain enters reset and are released with it, so no port
