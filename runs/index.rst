@@ -60,7 +60,6 @@ the tap cells; area is the standard-cell area.
      - not run
      - 49,460
      - 7,171
-
    * - R05
      - ``59b3c13``
      - routed, GDS
@@ -72,9 +71,22 @@ the tap cells; area is the standard-cell area.
      - 51,099
      - 7,639
 
+   * - R06
+     - ``59b3c13``
+     - routed, repair stage, GDS, sign-off
+     - +14.7
+     - 0
+     - +3.8 ps at FF
+     - 0
+     - 1 marker
+     - 51,706
+     - 7,578
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
 * R02: the first placement and its worst paths (r02_first_placement).
 * R03 and R04: placement with setup met (r03_placement_met).
-* R05: the first clock tree, route and GDS (r05_first_route).
+* R05: the first clock tree, route and GDS, and its sign-off (r05_first_route).
+* R06: route with slew and hold margins, the repair stage and the first full
+  sign-off (r06_route_signoff).

@@ -9,51 +9,67 @@ the threshold are reported on a 64-bit stream. The block is written in
 SystemVerilog and hardened flat on ASAP7 at 1.125 GHz with
 OpenROAD-flow-scripts and our own Tcl stages.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
 ## Targets
 
-The figures come from runs on the RTL of commit `59b3c13`: placement with the
-flow of commit `516538a` (run R04 in `runs/`) and the first route with the
-back-end stages as committed with record R05. The function figures come from
-`signoff run --only lock,design,bench,coverage,mutants` in CI.
+The physical figures come from run R06 in `runs/`: the RTL of commit
+`59b3c13` (frozen) through the flow as committed with that record, and
+`signoff run signoff/sfa.toml --record` on its routed database (commit
+`1c245f4` of the flow; `runs/signoff.csv` holds the recorded figures). Timing figures are sign-off's, on extracted
+parasitics with 5% OCV, and paths that touch the SRAM macros are estimates
+because the macros have a typical view only.
 
-| target | specification | measured | status |
+| target | specification | measured (R06) | status |
 |---|---|---|---|
 | throughput | one snapshot per 1,024 cycles | 1,024 cycles (`FIGURE snapshot_cycles`, workload run) | met |
-| bit-exact with the model | every beam, every report | 12 bench runs pass, 73,728 reports checked in the workload | met |
-| setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | placed WNS +16.3 ps (R04); routed +15.3 ps, flow's estimate (R05) | not signed off |
-| hold at FF | met with 8 ps uncertainty | routed -1.6 ps, TNS -2.5 ps, flow's estimate (R05) | open |
-| placed cells | about 50,000 | 49,460 without taps (53,616 with them), `N_HYP` = 1 | met |
+| bit-exact with the model | every beam, every report | 12 bench runs pass on the RTL and on the routed netlist | met |
+| setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | +14.7 ps in func and shift mode | met |
+| hold at SS and FF | met with 8 ps uncertainty | +3.8 ps at FF, +22.3 ps at SS | met |
+| placed cells | about 50,000 | 51,706 without taps and fill, `N_HYP` = 1 | met |
 | utilization at start | 54% | 54.02% at floorplan | met |
-| SLVT share | at most 28% of cells | 10.9% (routed, R05) | met; recovery not yet needed |
-| RVT share | at least 35% of cells | 85.8% (routed, R05) | met |
-| leakage, TT | recorded | 0.83 mW (routed, R05) | recorded |
-| routing | no overflow, no marker | overflow 0, 1 router marker (R05) | open |
-| static IR drop | within 3% per rail | not run | open |
-| coverage | 90% of lines and branches | passes | met |
-| mutants | 26 of 30, 14 of 20 in control | passes, no survivor in the current draw | met |
-| sign-off | `SIGNOFF PASS` | not run on a routed database | open |
+| outline | 2:1, from 54% at RTL freeze | core 270.54 x 135.27 um, die 272.70 x 137.43 um | fixed |
+| SLVT share | at most 28% of cells | 10.8% | met |
+| RVT share | at least 35% of cells | 85.8% | met |
+| leakage, TT | recorded | 0.83 mW | recorded |
+| static IR drop | within 3% per rail | 1.30% (9.1 mV), fed at the M9 supply pins, 58.7 mW on the workload; an estimate, with the macros at their assumed power | met |
+| routing | no overflow, no marker | overflow 0, 1 router marker (M4 spacing at the corner-turn macros) | open |
+| coverage | 90% of lines and branches | 100% and 100% | met |
+| mutants | every mutant caught | no survivor in the recorded draw | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass, routing fails on the one marker (now listed as pending) | open |
 
 ## Status
 
-The block is **not signed off**. Closed: the specification, the reference
-model, the RTL of every unit at full size, the testbench with its twelve runs,
-coverage and mutants, the constraints for both modes, and the flow through
-detailed placement with setup met at the slow corner. `N_HYP` is set to 1: the
-first synthesis with 3 counted 94,387 cells, and 1 gives the placed count
-nearest the planned 50,000 (runs R01 to R04).
+The block is **not signed off**. The RTL is frozen at commit `59b3c13`; a
+later RTL change needs a reason from a report, a review or a failing test.
+The outline that 54% utilization gives at RTL freeze is a core of
+270.54 x 135.27 um (36,596 um2) inside a die of 272.70 x 137.43 um
+(37,477 um2). The cells after the scan swap, the tap cells and the macros
+take 19,768.6 um2, which divided by 0.54 and laid out at 2:1 on whole rows
+gives that core (specification, Floorplan).
 
-Open: the sign-off run in both modes at every corner on the routed database
-(only the flow's own timing estimate exists), hold at the fast corner (1.6 ps
-short), one router marker, IR drop, DRC and LVS, the hand-off views (LEF,
-Liberty, SPEF), and RTL freeze. The scan shift and four-state checks pass on
-the placed netlist, but the routed netlist names clock buffers after their own
-nets and does not compile in Icarus. At power-up the core reset must be
-released at least 5 ring cycles after the ring reset (design review SR-3). The
-power grid has sparse M7 straps, which the floorplan notes explain, although
-the specification keeps M7 for signals. At `N_HYP` = 3 and 5 the
-correlator's rotated hypotheses are correct but not yet pipelined for 889 ps.
+Closed in R06: setup and hold at SS and FF in both modes, slew, capacitance,
+equivalence with the synthesized netlist and the RTL, the bench on the routed
+netlist, crossings, power, IR drop, placement, grid, LVS, DRC (on the 79 of
+392 windows that sign-off samples), the scan shift
+simulation through all 16 chains and the four-state reset simulation of the
+routed netlist, the Vt shares, and the hand-off views (`make views`).
+
+Open, each in `signoff/pending`:
+
+* One router marker (M4 spacing) where the corner-turn macros CT0 and CT1
+  abut. The floorplan needs a gap between them, which means a new run from
+  the floorplan on.
+* `make signoff` was run stage by stage in the working build for R06. A full
+  rebuild from a clean checkout was started but stopped, and has not been
+  completed.
+* At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
+  889 ps; the block is built with `N_HYP` = 1.
+
+Deviations: at power-up the core reset must be released at least 5 ring
+cycles after the ring reset (design review SR-3), and the power grid has
+sparse M7 straps, which the floorplan notes explain, although the
+specification keeps M7 for signals.
 
 ## Building and testing
 
@@ -62,11 +78,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the committed test cases against the reference model, runs
-`signoff run signoff/sfa.toml --only lock,design,bench,mutants`, and takes the
+`signoff run signoff/sfa.toml --only lock,design,bench,coverage,mutants`, and takes the
 design through synthesis and global placement with the early sign-off check
 and the floorplan check. `make flow` runs the physical flow through detailed
-placement, `make backend` continues through the clock tree and routing to
-the GDS, and `make signoff` rebuilds everything and runs the sign-off tool
+placement, `make backend` continues through the clock tree, routing and the
+repair on the routed database to the GDS, `make views` writes the hand-off
+views, and `make signoff` rebuilds everything and runs the sign-off tool
 and the project's own checks. `make report` and `make image` give a stage's
 timing and picture.
 
