@@ -25,7 +25,7 @@ because the macros have a typical view only.
 | throughput | one snapshot per 1,024 cycles | 1,024 cycles (`FIGURE snapshot_cycles`, workload run) | met |
 | bit-exact with the model | every beam, every report | 12 bench runs pass on the RTL and on the routed netlist | met |
 | setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | +14.7 ps in func and shift mode | met |
-| hold at SS and FF | met with 8 ps uncertainty | +3.8 ps at FF, +22.3 ps at SS | met |
+| hold at SS and FF | met with 8 ps uncertainty | +3.8 ps at FF, +21.9 ps at SS, both modes | met |
 | placed cells | about 50,000 | 51,706 without taps and fill, `N_HYP` = 1 | met |
 | utilization at start | 54% | 54.02% at floorplan | met |
 | outline | 2:1, from 54% at RTL freeze | core 270.54 x 135.27 um, die 272.70 x 137.43 um | fixed |
