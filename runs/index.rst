@@ -82,6 +82,17 @@ the tap cells; area is the standard-cell area.
      - 51,706
      - 7,578
 
+   * - R07
+     - ``59b3c13``
+     - clean rebuild with one row between CT0 and CT1, sign-off
+     - +13.4
+     - 0
+     - +4.1 ps at FF
+     - 0
+     - 0
+     - 52,266
+     - 7,621
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -90,3 +101,4 @@ Records:
 * R05: the first clock tree, route and GDS, and its sign-off (r05_first_route).
 * R06: route with slew and hold margins, the repair stage and the first full
   sign-off (r06_route_signoff).
+* R07: the corner-turn gap, rebuilt from a clean checkout (r07_corner_turn_gap).

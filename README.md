@@ -58,11 +58,12 @@ routed netlist, the Vt shares, and the hand-off views (`make views`).
 Open, each in `signoff/pending`:
 
 * One router marker (M4 spacing) where the corner-turn macros CT0 and CT1
-  abut. The floorplan needs a gap between them, which means a new run from
-  the floorplan on.
-* `make signoff` was run stage by stage in the working build for R06. A full
-  rebuild from a clean checkout was started but stopped, and has not been
-  completed.
+  abut. Run R07 put one row between them, which removed the marker, but its
+  clock tree left the report FIFO's output registers 48.1 ps after the mean
+  arrival at SS (the limit is 44.45 ps), so that change is not in main yet.
+* `make signoff` was run stage by stage in the working build for R06. R07
+  rebuilt everything from a clean checkout and ran the sign-off, but on the
+  tree with the corner-turn gap, not on main's.
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
   889 ps; the block is built with `N_HYP` = 1.
 
