@@ -47,6 +47,7 @@ export SFA_MACRO_HALO     = 2.0
 export SFA_CHANNEL_WIDTH  = 20.0
 export SFA_CHANNEL_DENSITY = 0.6
 export SFA_CT_POSITION    = 0.6
+export SFA_CT_GAP         = 0.27
 export SFA_INGRESS_PIN_SPAN = 15.0
 export SFA_TAP_DISTANCE   = 25
 export MIN_ROUTING_LAYER  = M2

@@ -85,7 +85,9 @@ proc place_sfa_macros {} {
         fail "the core is too narrow for the corner-turn macros west of the history banks"
     }
     place_at $ct0 $x [expr {$y1 - $ct_height}] [dict get $orients [$ct0 getName]]
-    set below [expr {[microns [[$ct0 getBBox] yMin]] - $ct_height}]
+    # One row between the pair, because CT0's lowest pin sits on its bottom
+    # edge and a wire there broke the M4 spacing to an abutting CT1.
+    set below [expr {[microns [[$ct0 getBBox] yMin]] - $::env(SFA_CT_GAP) - $ct_height}]
     place_at $ct1 $x $below [dict get $orients [$ct1 getName]]
 }
 
@@ -128,7 +130,8 @@ proc macro_errors {} {
         }
         set stacked 0
         foreach other $placed {
-            if {[[$other getBBox] yMin] == [$box yMax] && [[$other getBBox] xMin] == [$box xMin]} { set stacked 1 }
+            set gap [expr {[[$other getBBox] yMin] - [$box yMax]}]
+            if {$gap >= 0 && $gap <= [dbu $::env(SFA_CT_GAP)] && [[$other getBBox] xMin] == [$box xMin]} { set stacked 1 }
         }
         if {!$stacked && [$core yMax] - [$box yMax] > [dbu 0.048]} {
             lappend errors "$name is neither against the north edge nor stacked under another macro"
