@@ -81,7 +81,7 @@ west edge in R0, so MY turns the pins east.
      - ``u_corner_turn.u_ct1.u_macro``
      - MY
      - east, the column pass
-     - 42.884, 52.320
+     - 42.884, 52.080
    * - H0
      - ``u_history.u_bank0.u_macro``
      - MY
@@ -107,7 +107,10 @@ The banks are laid out from the east edge westwards: H3 flush with the east
 edge, channel B (20 um), H2 and H1 back to back, channel A (20 um) and H0.
 Each channel takes the 522 pins of the two banks that face it, and it is meant
 to hold their read and write registers, which is why it is 20 um wide rather
-than just a routing gap. CT0 sits on CT1, and the pair stands at 60% of the
+than just a routing gap. CT0 sits one row (0.27 um) above CT1, less the track
+step below, because CT0's lowest pin lies on its bottom edge and, with the
+two macros abutting, its wire broke the M4 spacing to CT1 (runs R05 and R06).
+The pair stands at 60% of the
 way from the west edge to H0, measured to its pin edge, which leaves the row
 pass about 42 um in the west and the column pass about 39 um between the
 corner turn and H0.
