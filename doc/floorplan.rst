@@ -263,6 +263,38 @@ scan enable and the resets would stay on one driver each. It then repairs
 slew, capacitance and setup at the slow and fast corners with placement
 parasitics, and the last stage legalizes the result.
 
+Clock tree
+----------
+
+Both clocks enter at the south edge. Before the tree is built, every clock
+gate is cloned once for each cluster of at most 28 of its registers within
+30 um, and each clone is placed among its registers. The registers on a
+clock port directly get a BUFx8 for each such cluster in the same way. The
+tree builder then sees only gates and buffers as sinks, and we build the
+tree on the two port nets alone, so that the clones drive their registers
+without a further level. The trunk (the port nets and the two levels below
+them) is routed at double spacing.
+
+The builder balances the arrival at the gates' and buffers' inputs, not at
+the registers, and a gate with a heavy load or a long wire lands its
+registers late. Branches more than 10 ps before the mean arrival at the slow
+corner get a BUFx2 ahead of their input, in up to three rounds. Such a buffer
+adds 30 to 45 ps, though, and the sign-off limit on the registers at port
+paths is 5% of the period (44.45 ps) from the mean, at every corner. In run
+R07 a padded branch of the report FIFO's output registers ended 48 ps late.
+The branches that drive port registers are therefore never padded. Each of
+them whose port registers are more than 8 ps from the mean is moved instead
+to the tap of the tree within 60 um, taken directly or through one delay
+buffer beside the input, that puts its registers nearest the mean. The
+candidates are ranked by their arrival and tried in turn, and each trial is
+timed. This runs once after the macros are hung, because their buffers load
+the upper levels of the tree and delay whole subtrees, and up to three times
+more after the timing repairs, which move the mean and load the tree again
+(by up to 20 ps at the port registers in trial runs). The macros are hung on
+the tree in the same way before that, each through a buffer beside its clock
+pin, at the tap that clocks it 25 ps before its
+feeding registers at the fast corner.
+
 Checks
 ------
 

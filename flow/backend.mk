@@ -5,6 +5,10 @@ GATE_FANOUT ?= 28
 GATE_SPAN ?= 30
 # How far the macros' clock leads their feeding registers at the fast corner (ps)
 MACRO_CLOCK_LEAD ?= 25
+# How far the port registers of a branch may arrive from the mean at the
+# slow corner before the branch moves to another tap (ps). Routing added
+# up to 16 ps to the estimate on the report FIFO's output registers.
+PORT_CLOCK_MARGIN ?= 8
 # Hold margin of the repairs after the tree (ps). The first route lost
 # 6.6 ps of hold on scan paths between global route and extraction.
 CTS_HOLD_MARGIN ?= 10
@@ -19,7 +23,8 @@ ECO_SLEW_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 
 CTS_ENV = --env SFA_GATE_FANOUT=$(GATE_FANOUT) --env SFA_GATE_SPAN=$(GATE_SPAN) \
-	--env SFA_MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) --env SFA_CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
+	--env SFA_MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
+	--env SFA_PORT_CLOCK_MARGIN=$(PORT_CLOCK_MARGIN) --env SFA_CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
 	--env SFA_SLEW_MARGIN=$(SLEW_MARGIN)
 
 .PHONY: cts global-route detail-route eco finish backend route-image

@@ -190,13 +190,101 @@ proc macro_feeders {macro} {
     return [dict keys $feeders]
 }
 
+# Tree nets below a port with their driver and its arrival at a corner.
+# Cluster nets, the port branches' delay buffers and the macros' own nets
+# drive one branch, registers or a macro directly, so they are left out.
+proc tree_taps {port corner} {
+    set taps {}
+    foreach net [ungated_tree_nets $port] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [regexp {_cluster|_port_pad} [$net getName]]} continue
+        set to_macro 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set to_macro 1 }
+        }
+        if {$to_macro} continue
+        lappend taps [list $net $driver [pin_arrival [iterm_name $driver] $corner]]
+    }
+    return $taps
+}
+
+# Parasitics of the nets that a trial connection changed. Estimating the
+# two nets alone gives the same arrivals as a full estimate in a thirtieth
+# of the time.
+proc estimate_nets {nets} {
+    foreach net $nets {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+}
+
+# Connect a clock input to the tap whose arrival, plus the offset of the
+# buffer and wire behind the input, lands nearest the target. Candidates are
+# ranked by their driver's arrival and tried in turn, each trial measured
+# with the command in measure and correcting the offset. A late arrival
+# costs late_weight times an early one. With a pad buffer given, each tap is
+# also tried through it, and only taps within reach (um) are tried.
+proc best_tap {input taps target offset late_weight measure {pad NULL} {reach 1e9}} {
+    lassign [iterm_point $input] x y
+    set pad_delay 35e-12
+    set modes [expr {$pad eq "NULL" ? {0} : {0 1}}]
+    set tried {}
+    set best {}
+    for {set trial 0} {$trial < 8} {incr trial} {
+        set ranked {}
+        foreach tap $taps {
+            lassign $tap tap_net driver arrival
+            lassign [iterm_point $driver] tx ty
+            set distance [expr {(abs($tx - $x) + abs($ty - $y)) / 1000.0}]
+            if {$distance > $reach} continue
+            foreach padded $modes {
+                if {"[$tap_net getName] $padded" in $tried} continue
+                set error [expr {abs($arrival + $offset + $padded * $pad_delay - $target)}]
+                lappend ranked [list [expr {$error * 1e12 + 0.05 * $distance}] $tap_net $arrival $padded]
+            }
+        }
+        if {![llength $ranked]} break
+        lassign [lindex [lsort -real -index 0 $ranked] 0] score tap_net arrival padded
+        lappend tried "[$tap_net getName] $padded"
+        set changed [connect_tap $input $tap_net $pad $padded]
+        estimate_nets $changed
+        set reached [{*}$measure]
+        if {$padded} {
+            set pad_delay [expr {$reached - $arrival - $offset}]
+        } else {
+            set offset [expr {$reached - $arrival}]
+        }
+        set miss [expr {$reached > $target ? $late_weight * ($reached - $target) : $target - $reached}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $tap_net $reached $padded]
+        }
+        disconnect_tap $input $pad $padded
+        estimate_nets $changed
+        if {$miss < 3e-12} break
+    }
+    lassign $best miss tap_net reached padded
+    estimate_nets [connect_tap $input $tap_net $pad $padded]
+    return [list $tap_net $reached $padded]
+}
+
+proc connect_tap {input tap_net pad padded} {
+    if {!$padded} {
+        $input connect $tap_net
+        return [list $tap_net]
+    }
+    set pad_net [[$pad findITerm Y] getNet]
+    [$pad findITerm A] connect $tap_net
+    $input connect $pad_net
+    return [list $tap_net $pad_net]
+}
+
+proc disconnect_tap {input pad padded} {
+    $input disconnect
+    if {$padded} { [$pad findITerm A] disconnect }
+}
+
 proc hang_macros {lead} {
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-    set taps [lmap net [ungated_tree_nets core_clk] {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} continue
-        list $net $driver [pin_arrival [iterm_name $driver] fast]
-    }]
+    set taps [tree_taps core_clk fast]
 
     foreach macro [macros] {
         set name [$macro getName]
@@ -214,6 +302,7 @@ proc hang_macros {lead} {
         $clock_pin connect $net
         set input [$buffer findITerm A]
         $input connect [lindex $taps 0 0]
+        estimate_nets [list $net [lindex $taps 0 0]]
 
         set feeders [macro_feeders $macro]
         if {![llength $feeders]} { fail "$name: no register feeds the macro" }
@@ -223,43 +312,89 @@ proc hang_macros {lead} {
         }
         set target [expr {$sum / [llength $feeders] - $lead}]
         $input disconnect
+        estimate_nets [list [lindex $taps 0 0]]
 
-        # Candidates ranked by the arrival at their driver, corrected by the
-        # buffer and wire that the first trial measures
-        set offset 20e-12
-        set tried {}
-        set best {}
-        for {set trial 0} {$trial < 8} {incr trial} {
-            set ranked {}
-            foreach tap $taps {
-                lassign $tap tap_net driver arrival
-                if {[$tap_net getName] in $tried} continue
-                lassign [iterm_point $driver] tx ty
-                set distance [expr {(abs($tx - $x) + abs($ty - $y)) / 1000.0}]
-                set error [expr {abs($arrival + $offset - $target)}]
-                lappend ranked [list [expr {$error * 1e12 + 0.05 * $distance}] $tap_net $arrival]
-            }
-            if {![llength $ranked]} break
-            lassign [lindex [lsort -real -index 0 $ranked] 0] score tap_net arrival
-            lappend tried [$tap_net getName]
-            $input connect $tap_net
-            estimate_parasitics -placement
-            set reached [pin_arrival $name/clk fast]
-            set offset [expr {$reached - $arrival}]
-            # A late tap eats into the hold margin, so it counts double.
-            set miss [expr {$reached > $target ? 2 * ($reached - $target) : $target - $reached}]
-            if {![llength $best] || $miss < [lindex $best 0]} {
-                set best [list $miss $tap_net $reached]
-            }
-            $input disconnect
-            if {$miss < 3e-12} break
-        }
-        lassign $best miss tap_net reached
-        $input connect $tap_net
+        # A late tap eats into the hold margin, so it counts double.
+        lassign [best_tap $input $taps $target 20e-12 2 [list pin_arrival $name/clk fast]] tap_net reached
         puts [format "macro %s feeders %d target %.1f ps tap %s arrival %.1f ps" $name \
             [llength $feeders] [expr {$target * 1e12}] [$tap_net getName] [expr {$reached * 1e12}]]
     }
     estimate_parasitics -placement
+}
+
+# Gates and buffers that drive the registers on a clock's port paths, each
+# with the clock pins of those registers
+proc port_branches {port} {
+    set ports [port_registers]
+    lassign [::clock_arrival::measure $port] name pins means
+    set branches {}
+    dict for {pin corners} $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst getName] ni $ports} continue
+        set driver [net_driver [[$inst findITerm CLK] getNet]]
+        if {$driver eq "NULL"} continue
+        dict lappend branches [$driver getInst] [sta::get_full_name $pin]
+    }
+    return $branches
+}
+
+# Sign-off holds the registers on port paths to within a few percent of the
+# period of the mean arrival at every corner. A delay buffer adds 30 to 45 ps,
+# far more than that allows, so these branches are not padded. Each gate or
+# buffer whose port registers arrive more than margin from the mean at the
+# slow corner is moved to another tap of the tree instead.
+proc tap_port_branches {port branches margin reach} {
+    lassign [::clock_arrival::measure $port] name pins means
+    set mean [dict get $means slow]
+    set taps [tree_taps $port slow]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set moved 0
+    dict for {cell registers} $branches {
+        set offset [expr {[mean_arrival $registers slow] - $mean}]
+        if {abs($offset) <= $margin} continue
+        set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+        set old_net [$input getNet]
+        set old_driver [net_driver $old_net]
+        set delay [expr {$mean + $offset - [pin_arrival [iterm_name $old_driver] slow]}]
+        $input disconnect
+
+        # A delay buffer of an earlier pass goes, and the tap behind it is
+        # the one left.
+        set old_pad [$old_driver getInst]
+        if {[string match ${port}_port_pad*_buf [$old_pad getName]]} {
+            set old_pad_net [[$old_pad findITerm Y] getNet]
+            set old_net [[$old_pad findITerm A] getNet]
+            odb::dbInst_destroy $old_pad
+            odb::dbNet_destroy $old_pad_net
+        }
+        estimate_nets [list $old_net]
+
+        # A delay buffer beside the input, kept if the best tap needs it
+        set index 0
+        while {[[block] findInst ${port}_port_pad${index}_buf] ne "NULL"} { incr index }
+        set pad [odb::dbInst_create [block] $master ${port}_port_pad${index}_buf]
+        set pad_net [odb::dbNet_create [block] ${port}_port_pad${index}]
+        $pad_net setSigType CLOCK
+        [$pad findITerm Y] connect $pad_net
+        lassign [iterm_point $input] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+
+        lassign [best_tap $input $taps $mean $delay 1 [list mean_arrival $registers slow] $pad $reach] \
+            tap_net reached padded
+        if {!$padded} {
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+        }
+        puts [format "%s: %d port registers at %+.1f ps, moved from %s to %s%s, now %+.1f ps" \
+            [$cell getName] [llength $registers] [expr {$offset * 1e12}] [$old_net getName] \
+            [$tap_net getName] [expr {$padded ? " through a delay buffer" : ""}] \
+            [expr {($reached - $mean) * 1e12}]]
+        incr moved
+    }
+    estimate_parasitics -placement
+    puts "$port: $moved port branches moved to other taps"
+    return $moved
 }
 
 # Gates and buffers differ in delay with their load, and the tree builder
@@ -267,12 +402,13 @@ proc hang_macros {lead} {
 # clocked early. Each such cell gets delay buffers ahead of its clock input
 # until its registers are within a margin of the mean arrival of the port's
 # registers at the slow corner, the reference of the port budgets.
-proc pad_early_branches {port margin} {
+proc pad_early_branches {port margin {skip {}}} {
     set cells {}
     foreach net [ungated_tree_nets $port] {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {$inst in $skip} continue
             set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
             set registers {}

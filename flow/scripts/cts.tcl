@@ -64,10 +64,14 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func 1
 
-foreach port {core_clk ring_clk} {
-    pad_early_branches $port 10e-12
-}
+set port_branches [port_branches core_clk]
+pad_early_branches core_clk 10e-12 [dict keys $port_branches]
+pad_early_branches ring_clk 10e-12
 hang_macros [expr {$::env(SFA_MACRO_CLOCK_LEAD) * 1e-12}]
+
+# The macros' buffers load the upper levels of the tree with long wires and
+# delay whole subtrees, so the port branches are placed after them.
+tap_port_branches core_clk $port_branches [expr {$::env(SFA_PORT_CLOCK_MARGIN) * 1e-12}] 60
 legalize
 estimate_parasitics -placement
 read_constraints func 1
@@ -81,6 +85,15 @@ read_constraints func 0
 repair_timing -setup -setup_margin $::env(SFA_SETUP_MARGIN) -skip_crit_vt_swap
 read_constraints func 1
 repair_timing -hold -hold_margin $::env(SFA_CTS_HOLD_MARGIN)
+
+# The repairs move the mean arrival and load the tree again, by up to 20 ps
+# at the port registers in trial runs, so the port branches get more passes.
+# A move also shifts the branches that share its tap, hence up to three.
+# Global routing repairs hold and setup again after them.
+for {set pass 0} {$pass < 3} {incr pass} {
+    if {![tap_port_branches core_clk [port_branches core_clk] \
+              [expr {$::env(SFA_PORT_CLOCK_MARGIN) * 1e-12}] 60]} break
+}
 legalize
 check_placement -verbose
 
