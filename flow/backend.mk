@@ -21,13 +21,18 @@ ROUTE_ITERATIONS ?= 40
 # (percent of the slew and capacitance limits, ps of hold)
 ECO_SLEW_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
+# Least hold slack at the fast corner that a swap to a faster cell may leave
+# (ps), or the slack before the swaps if that is less
+VT_HOLD_FLOOR ?= 5
+# Setup slack at SS that the swaps aim for on every endpoint (ps)
+VT_SETUP_TARGET ?= 5
 
 CTS_ENV = --env SFA_GATE_FANOUT=$(GATE_FANOUT) --env SFA_GATE_SPAN=$(GATE_SPAN) \
 	--env SFA_MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
 	--env SFA_PORT_CLOCK_MARGIN=$(PORT_CLOCK_MARGIN) --env SFA_CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
 	--env SFA_SLEW_MARGIN=$(SLEW_MARGIN)
 
-.PHONY: cts global-route detail-route eco finish backend route-image
+.PHONY: cts global-route detail-route eco vt-plan vt finish backend route-image
 
 backend: finish
 
@@ -51,9 +56,19 @@ eco: detail-route
 		$(SCRIPTS)/backend.tcl $(SDCS) --env SFA_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 		--env SFA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --env SFA_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
+# Faster cells where setup still misses on extracted parasitics, chosen in
+# one session and applied to a fresh copy of the routed database
+vt-plan: eco
+	$(STAGE) 5_4_vt_plan vt_plan $(BUILD)/5_3_eco.odb $(SCRIPTS)/backend.tcl $(SDCS) \
+		--env SFA_VT_HOLD_FLOOR=$(VT_HOLD_FLOOR) \
+		--env SFA_VT_SETUP_TARGET=$(VT_SETUP_TARGET) --output $(BUILD)/5_4_vt.swaps
+
+vt: vt-plan
+	$(STAGE) 5_4_vt vt_apply $(BUILD)/5_3_eco.odb $(BUILD)/5_4_vt.swaps $(SCRIPTS)/backend.tcl $(SDCS)
+
 # Filler, final database, DEF, netlist and GDS
-finish: eco
-	$(STAGE) final finish $(BUILD)/5_3_eco.odb $(SCRIPTS)/backend.tcl \
+finish: vt
+	$(STAGE) final finish $(BUILD)/5_4_vt.odb $(SCRIPTS)/backend.tcl \
 		$(SCRIPTS)/check_gds.py $(SDCS) --output $(BUILD)/final.gds
 
 # Picture of the routed layout from the GDS

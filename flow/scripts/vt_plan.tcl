@@ -1,0 +1,80 @@
+# Threshold-voltage swaps on the routed database, chosen on extracted
+# parasitics: faster cells on the data paths that miss setup, where hold
+# leaves room for them. A swap keeps the footprint and pins, so the routing
+# stands, and the swaps are applied to a fresh copy of the database by
+# vt_apply.tcl, because the extraction changes the wiring in memory.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+load_clocked_stage 5_3_eco
+extract_routed 5_4_vt
+
+set hold_floor [expr {min($::env(SFA_VT_HOLD_FLOOR), [scene_slack fast min])}]
+puts [format "start: setup %.1f ps at SS, hold %.1f ps at FF, hold floor %.1f ps" \
+    [scene_slack slow max] [scene_slack fast min] $hold_floor]
+
+proc flavor_master {master flavor} {
+    regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem
+    return [[ord::get_db] findMaster ${stem}$flavor]
+}
+
+# Data-path cells of the worst path to an endpoint, longest delay first.
+# Registers and clock cells keep their flavor.
+proc path_cells {path_end} {
+    set cells {}
+    set last 0.0
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            set db_inst [sta::sta_to_db_inst [$pin instance]]
+            set master [$db_inst getMaster]
+            set net [[$db_inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+            if {![is_flop $master] && [$net getSigType] ne "CLOCK"
+                && [regexp {_ASAP7_75t_(R|L)$} [$master getName]]} {
+                lappend cells [list $db_inst [expr {$arrival - $last}]]
+            }
+        }
+        set last $arrival
+    }
+    return [lmap item [lsort -real -decreasing -index 1 $cells] {lindex $item 0}]
+}
+
+# Sign-off read about 1 ps less setup slack than this extraction on the
+# same database, so the endpoints are brought to a small positive target.
+# Pin slacks are read in the SDC's unit (ps).
+set target $::env(SFA_VT_SETUP_TARGET)
+# A swap invalidates the paths found before it, so each endpoint's path is
+# found again when its turn comes.
+set swaps {}
+set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                                  -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+    get_full_name [get_property $path_end endpoint]
+}]
+puts "endpoints under the target: [llength $endpoints]"
+foreach endpoint $endpoints {
+    set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0]
+    foreach inst [path_cells $path_end] {
+        if {[get_property [sta::find_pin $endpoint] slack_max] >= $target} break
+        set master [$inst getMaster]
+        $inst swapMaster [flavor_master $master SL]
+        if {[scene_slack fast min] < $hold_floor} {
+            $inst swapMaster $master
+            continue
+        }
+        lappend swaps [list [$inst getName] [[$inst getMaster] getName] [$master getName]]
+    }
+    puts [format "%s: %.1f ps" $endpoint [get_property [sta::find_pin $endpoint] slack_max]]
+}
+
+set out [open $::build/5_4_vt.swaps w]
+foreach swap $swaps {
+    puts $out [join $swap " "]
+}
+close $out
+puts [format "end: %d cells swapped, setup %.1f ps at SS, hold %.1f ps at FF" \
+    [llength $swaps] [scene_slack slow max] [scene_slack fast min]]
+if {[scene_slack slow max] < $target} {
+    puts "WARNING: setup is still under the target after the swaps"
+}
