@@ -295,6 +295,30 @@ the tree in the same way before that, each through a buffer beside its clock
 pin, at the tap that clocks it 25 ps before its
 feeding registers at the fast corner.
 
+Routing and repair
+------------------
+
+Global routing derates M2 by half, M3 by 40% and M4 to M7 by a quarter,
+because M2 and M3 also carry most of the pin access, and keeps clocks on M4
+and above. Setup and hold are repaired again on its parasitics before
+detailed routing. On the routed database the repair stage extracts the
+wiring and repairs only what misses there (slew, capacitance, hold). If it
+changes a cell, every signal wire is removed and the nets are routed again
+from their guides, because the router would otherwise lay every net again
+over its old wires.
+
+The last timing stage swaps threshold voltages on the routed database. For
+each endpoint with less than 5 ps of setup slack at SS on the extracted
+parasitics, the cells of its worst path are made SLVT, longest delay first,
+until the endpoint reaches 5 ps, as long as the hold slack at FF stays above
+5 ps (or above its value before the swaps, if that is lower). The 5 ps
+covers the difference between this extraction and sign-off's, about 1 ps in
+run R08. In R08 the swaps were five hold buffers on the ingress, whose
+capture paths had 34 ps of hold slack at FF but missed setup at SS. A swap
+keeps the footprint and pins, so the wiring stands. The swaps are chosen in
+one session and applied to a fresh copy of the routed database, because the
+extraction changes the wiring in memory.
+
 Checks
 ------
 
@@ -354,6 +378,10 @@ Running the flow
      - ``build/sfa/2_1_floorplan.odb`` to ``2_4_pdn.odb``
    * - ``make place``, ``scan-stitch``, ``repair``, ``detail-place``
      - ``build/sfa/3_1_global_place.odb`` to ``3_4_detail_place.odb``
+   * - ``make cts``, ``global-route``, ``detail-route``, ``eco``, ``vt``
+     - ``build/sfa/4_1_cts.odb`` to ``5_4_vt.odb``
+   * - ``make backend``
+     - ``build/sfa/final.odb``, ``final.v``, ``final.def`` and ``final.gds``
    * - ``make report``
      - slow-corner functional timing of a stage (``REPORT_STAGE``), with the
        worst path into each unit

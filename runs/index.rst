@@ -93,6 +93,28 @@ the tap cells; area is the standard-cell area.
      - 52,266
      - 7,621
 
+   * - R08
+     - ``59b3c13``
+     - clean rebuild with port branches on measured taps, sign-off
+     - -8.1
+     - -9.3
+     - +2.0 ps at FF
+     - 0
+     - 0
+     - 52,382
+     - 7,630
+
+   * - R09
+     - ``59b3c13``
+     - R08 with the Vt stage, sign-off (``SIGNOFF PASS``)
+     - +4.2
+     - 0
+     - +2.0 ps at FF
+     - 0
+     - 0
+     - 52,382
+     - 7,630
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -102,3 +124,6 @@ Records:
 * R06: route with slew and hold margins, the repair stage and the first full
   sign-off (r06_route_signoff).
 * R07: the corner-turn gap, rebuilt from a clean checkout (r07_corner_turn_gap).
+* R08: port branches on measured taps, the first clean rebuild of main
+  (r08_port_branches).
+* R09: the Vt stage and the first ``SIGNOFF PASS`` (r09_signoff_pass).

@@ -13,59 +13,64 @@ OpenROAD-flow-scripts and our own Tcl stages.
 
 ## Targets
 
-The physical figures come from run R06 in `runs/`: the RTL of commit
-`59b3c13` (frozen) through the flow as committed with that record, and
-`signoff run signoff/sfa.toml --record` on its routed database (commit
-`1c245f4` of the flow; `runs/signoff.csv` holds the recorded figures). Timing figures are sign-off's, on extracted
-parasitics with 5% OCV, and paths that touch the SRAM macros are estimates
-because the macros have a typical view only.
+The physical figures come from run R09 in `runs/`: the RTL of commit
+`59b3c13` (frozen) through the flow of commit `73148b6`, built by
+`make signoff` in a clean checkout, and the sign-off run that it made
+(`runs/signoff.csv` holds the recorded figures). Timing figures are
+sign-off's, on extracted parasitics with 5% OCV, and paths that touch the
+SRAM macros are estimates because the macros have a typical view only.
 
-| target | specification | measured (R06) | status |
+| target | specification | measured (R09) | status |
 |---|---|---|---|
 | throughput | one snapshot per 1,024 cycles | 1,024 cycles (`FIGURE snapshot_cycles`, workload run) | met |
 | bit-exact with the model | every beam, every report | 12 bench runs pass on the RTL and on the routed netlist | met |
-| setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | +14.7 ps in func and shift mode | met |
-| hold at SS and FF | met with 8 ps uncertainty | +3.8 ps at FF, +21.9 ps at SS, both modes | met |
-| placed cells | about 50,000 | 51,706 without taps and fill, `N_HYP` = 1 | met |
+| setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | +4.2 ps in func mode, +371.1 ps in shift mode, TNS 0 | met |
+| hold at SS and FF | met with 8 ps uncertainty | +2.0 ps at FF, +22.1 ps at SS, both modes | met |
+| port registers | within 5% of the period of the mean clock arrival | 22.0 ps from the mean at SS (limit 44.45 ps) | met |
+| placed cells | about 50,000 | 52,382 without taps and fill, `N_HYP` = 1 | met |
 | utilization at start | 54% | 54.02% at floorplan | met |
 | outline | 2:1, from 54% at RTL freeze | core 270.54 x 135.27 um, die 272.70 x 137.43 um | fixed |
-| SLVT share | at most 28% of cells | 10.8% | met |
-| RVT share | at least 35% of cells | 85.8% | met |
+| SLVT share | at most 28% of cells | 10.7% | met |
+| RVT share | at least 35% of cells | 86.0% | met |
 | leakage, TT | recorded | 0.83 mW | recorded |
-| static IR drop | within 3% per rail | 1.30% (9.1 mV), fed at the M9 supply pins, 58.7 mW on the workload; an estimate, with the macros at their assumed power | met |
-| routing | no overflow, no marker | overflow 0, 1 router marker (M4 spacing at the corner-turn macros) | open |
+| static IR drop | within 3% per rail | 1.32% (9.2 mV), fed at the M9 supply pins, 59.1 mW on the workload; an estimate, with the macros at their assumed power | met |
+| routing | no overflow, no marker | overflow 0, 0 router markers, 0 DRC violations | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | every mutant caught | no survivor in the recorded draw | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass, routing fails on the one marker (now listed as pending) | open |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS sfa: 29 passed` | met |
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `59b3c13`; a
-later RTL change needs a reason from a report, a review or a failing test.
-The outline that 54% utilization gives at RTL freeze is a core of
-270.54 x 135.27 um (36,596 um2) inside a die of 272.70 x 137.43 um
-(37,477 um2). The cells after the scan swap, the tap cells and the macros
-take 19,768.6 um2, which divided by 0.54 and laid out at 2:1 on whole rows
-gives that core (specification, Floorplan).
+The block is **signed off** in run R09: `signoff run signoff/sfa.toml`
+gave `SIGNOFF PASS` on the routed database, in both modes at SS, TT and FF,
+and the project's own checks passed (floorplan, Vt shares, scan shift
+through all 16 chains of the final netlist, four-state reset simulation,
+hand-off views). `signoff/pending` is empty. The stages up to the repair on
+the routed database were built for R08 by `make signoff` from a clean
+checkout of commit `f8fffc2`; R09 ran `make signoff` again in that checkout
+after the Vt stage was added, and the earlier stages were up to date by the
+content of their inputs.
 
-Closed in R06: setup and hold at SS and FF in both modes, slew, capacitance,
-equivalence with the synthesized netlist and the RTL, the bench on the routed
-netlist, crossings, power, IR drop, placement, grid, LVS, DRC (on the 79 of
-392 windows that sign-off samples), the scan shift
-simulation through all 16 chains and the four-state reset simulation of the
-routed netlist, the Vt shares, and the hand-off views (`make views`).
+The RTL is frozen at commit `59b3c13`; a later RTL change needs a reason
+from a report, a review or a failing test. The outline that 54% utilization
+gives at RTL freeze is a core of 270.54 x 135.27 um (36,596 um2) inside a
+die of 272.70 x 137.43 um (37,477 um2). The cells after the scan swap, the
+tap cells and the macros take 19,768.6 um2, which divided by 0.54 and laid
+out at 2:1 on whole rows gives that core (specification, Floorplan).
 
-Open, each in `signoff/pending`:
+R09's database is the first fully closed one. Its Vt shares are 86.0% RVT,
+3.4% LVT and 10.7% SLVT, with 0.83 mW of leakage at TT. These are already
+inside the specification's limits.
 
-* One router marker (M4 spacing) where the corner-turn macros CT0 and CT1
-  abut. Run R07 put one row between them, which removed the marker, but its
-  clock tree left the report FIFO's output registers 48.1 ps after the mean
-  arrival at SS (the limit is 44.45 ps), so that change is not in main yet.
-* `make signoff` was run stage by stage in the working build for R06. R07
-  rebuilt everything from a clean checkout and ran the sign-off, but on the
-  tree with the corner-turn gap, not on main's.
+Open:
+
+* Leakage recovery (swapping cells toward RVT by slack after closure) has
+  not been run, so the final database is the first closed one.
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
   889 ps; the block is built with `N_HYP` = 1.
+* Setup at SS has 4.2 ps of slack, on the ingress capture paths, whose hold
+  buffers take about 170 ps of the 311 ps that the ingress budget leaves
+  inside the block.
 
 Deviations: at power-up the core reset must be released at least 5 ring
 cycles after the ring reset (design review SR-3), and the power grid has
@@ -82,8 +87,8 @@ It checks the committed test cases against the reference model, runs
 `signoff run signoff/sfa.toml --only lock,design,bench,coverage,mutants`, and takes the
 design through synthesis and global placement with the early sign-off check
 and the floorplan check. `make flow` runs the physical flow through detailed
-placement, `make backend` continues through the clock tree, routing and the
-repair on the routed database to the GDS, `make views` writes the hand-off
+placement, `make backend` continues through the clock tree, routing, the
+repair and the Vt stage on the routed database to the GDS, `make views` writes the hand-off
 views, and `make signoff` rebuilds everything and runs the sign-off tool
 and the project's own checks. `make report` and `make image` give a stage's
 timing and picture.
