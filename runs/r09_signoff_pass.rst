@@ -23,6 +23,9 @@ Sign-off then passed every check::
     PASS  record       16 of 16 items passed
     SIGNOFF PASS sfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+A second run on the same build, ``signoff run signoff/sfa.toml -j 8
+--record``, wrote these figures to ``runs/signoff.csv`` and also ended
+``SIGNOFF PASS`` (its record check is not applicable when it records).
 The project's own checks passed as well: the floorplan check on the stitched
 database, the Vt shares, the scan shift through all 16 chains of the final
 netlist (1,560 shifts, 16,640 bits), the four-state reset simulation at 4 and
