@@ -71,3 +71,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_snapshot_cycles"     # FIGURE snapshot_cycles from the sustained workload
 max = 1024
+
+# Outline fixed at RTL freeze: 54% starting utilization, 2:1, long edges
+# north and south (die 272.70 x 137.43 um)
+[[goal]]
+figure = "die_area_um2"
+min = 37470
+max = 37485
