@@ -307,17 +307,48 @@ changes a cell, every signal wire is removed and the nets are routed again
 from their guides, because the router would otherwise lay every net again
 over its old wires.
 
-The last timing stage swaps threshold voltages on the routed database. For
-each endpoint with less than 5 ps of setup slack at SS on the extracted
-parasitics, the cells of its worst path are made SLVT, longest delay first,
-until the endpoint reaches 5 ps, as long as the hold slack at FF stays above
-5 ps (or above its value before the swaps, if that is lower). The 5 ps
-covers the difference between this extraction and sign-off's, about 1 ps in
-run R08. In R08 the swaps were five hold buffers on the ingress, whose
-capture paths had 34 ps of hold slack at FF but missed setup at SS. A swap
-keeps the footprint and pins, so the wiring stands. The swaps are chosen in
-one session and applied to a fresh copy of the routed database, because the
-extraction changes the wiring in memory.
+The same stage then takes out the hold buffers that the routed wires do not
+need. Hold repair before routing works on estimated wires with a 10 ps
+margin, and on the ingress capture paths it left six buffers, about 170 ps
+of the 311 ps that the ingress leaves inside the block at SS, where the
+extracted hold slack at FF was 26 to 38 ps. The stage reads every hold
+buffer's worst hold path at FF and at SS, with ``scan_en`` free so that the
+shift paths count, and removes the buffer when that path keeps 10 ps without
+the buffer's delay. The buffers are taken in order of setup slack, most
+critical first, and each removal is timed at once as a zero delay, so the
+next buffer on the same path sees it. The 10 ps floor covers the difference
+between this extraction and sign-off's at FF, at most 4.3 ps over the 12,197
+hold endpoints under 50 ps in run R09, and leaves room for the top level,
+where flat timing can read hold inside a block a few ps worse than the block
+alone. The two nets of each removed buffer are merged by hand, because the
+resizer's ``remove_buffers`` stops on this database (GRT-0703).
+
+Two stages of threshold-voltage swaps follow on the routed database. A swap
+keeps the footprint and pins, so the wiring stands, and each stage chooses
+its swaps in one session and applies them to a fresh copy of the database,
+because the extraction changes the wiring in memory.
+
+The first makes cells faster where setup still misses. For each endpoint
+with less than 5 ps of setup slack at SS on the extracted parasitics, the
+cells of its worst path are made SLVT, longest delay first, until the
+endpoint reaches 5 ps, as long as the hold slack at FF stays above 5 ps. In
+R08 these were five hold buffers on the ingress paths. Once the surplus hold
+buffers are gone, it normally has nothing to do.
+
+The second recovers leakage. Every LVT and SLVT cell outside the registers
+and the clock tree is a candidate. Cells with more than 100 ps of setup
+slack go straight to RVT in batches of 512, and a batch that breaks a floor
+is split in halves. The rest move one flavour at a time (SLVT to LVT, LVT to
+RVT) in order of typical-corner leakage saved per ps of setup slack spent,
+which a trial swap measures at the cell's outputs. A swap stands if setup in
+the functional mode at SS stays at 5 ps or more and hold at FF at 5 ps or
+more. The 5 ps setup floor covers the difference between this extraction and
+sign-off's, at most 1.0 ps over the setup endpoints under 50 ps in R09 (the
+ingress capture paths). A swapped cell that then misses a slew or
+capacitance limit goes back, and the shift mode is checked at the end with
+``scan_en`` at 1. The stage writes what it swapped by flavour and unit, and
+the endpoints whose paths refused a swap, to
+``build/sfa/5_5_leakage.report.txt``.
 
 Checks
 ------
@@ -378,8 +409,9 @@ Running the flow
      - ``build/sfa/2_1_floorplan.odb`` to ``2_4_pdn.odb``
    * - ``make place``, ``scan-stitch``, ``repair``, ``detail-place``
      - ``build/sfa/3_1_global_place.odb`` to ``3_4_detail_place.odb``
-   * - ``make cts``, ``global-route``, ``detail-route``, ``eco``, ``vt``
-     - ``build/sfa/4_1_cts.odb`` to ``5_4_vt.odb``
+   * - ``make cts``, ``global-route``, ``detail-route``, ``eco``, ``vt``,
+       ``leakage``
+     - ``build/sfa/4_1_cts.odb`` to ``5_5_leakage.odb``
    * - ``make backend``
      - ``build/sfa/final.odb``, ``final.v``, ``final.def`` and ``final.gds``
    * - ``make report``

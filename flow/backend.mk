@@ -21,18 +21,26 @@ ROUTE_ITERATIONS ?= 40
 # (percent of the slew and capacitance limits, ps of hold)
 ECO_SLEW_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
+# Least hold slack at either corner that removing a surplus hold buffer may
+# leave (ps). Flat timing at a top level has read hold inside a block 4 to
+# 6 ps worse than the block alone.
+ECO_TRIM_FLOOR ?= 10
 # Least hold slack at the fast corner that a swap to a faster cell may leave
 # (ps), or the slack before the swaps if that is less
 VT_HOLD_FLOOR ?= 5
 # Setup slack at SS that the swaps aim for on every endpoint (ps)
 VT_SETUP_TARGET ?= 5
+# Floors of the leakage recovery (ps), the guard band between the flow's
+# extraction and sign-off's (floorplan notes, Routing and repair)
+LEAKAGE_SETUP_FLOOR ?= 5
+LEAKAGE_HOLD_FLOOR ?= 5
 
 CTS_ENV = --env SFA_GATE_FANOUT=$(GATE_FANOUT) --env SFA_GATE_SPAN=$(GATE_SPAN) \
 	--env SFA_MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
 	--env SFA_PORT_CLOCK_MARGIN=$(PORT_CLOCK_MARGIN) --env SFA_CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
 	--env SFA_SLEW_MARGIN=$(SLEW_MARGIN)
 
-.PHONY: cts global-route detail-route eco vt-plan vt finish backend route-image
+.PHONY: cts global-route detail-route eco vt-plan vt leakage-plan leakage finish backend route-image
 
 backend: finish
 
@@ -54,7 +62,8 @@ detail-route: global-route
 eco: detail-route
 	$(STAGE) 5_3_eco eco $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.drc.rpt \
 		$(SCRIPTS)/backend.tcl $(SDCS) --env SFA_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-		--env SFA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --env SFA_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+		--env SFA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) --env SFA_ECO_TRIM_FLOOR=$(ECO_TRIM_FLOOR) \
+		--env SFA_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 # Faster cells where setup still misses on extracted parasitics, chosen in
 # one session and applied to a fresh copy of the routed database
@@ -64,11 +73,24 @@ vt-plan: eco
 		--env SFA_VT_SETUP_TARGET=$(VT_SETUP_TARGET) --output $(BUILD)/5_4_vt.swaps
 
 vt: vt-plan
-	$(STAGE) 5_4_vt vt_apply $(BUILD)/5_3_eco.odb $(BUILD)/5_4_vt.swaps $(SCRIPTS)/backend.tcl $(SDCS)
+	$(STAGE) 5_4_vt vt_apply $(BUILD)/5_3_eco.odb $(BUILD)/5_4_vt.swaps $(SCRIPTS)/backend.tcl $(SDCS) \
+		--env SFA_SWAP_SOURCE=5_3_eco --env SFA_SWAP_LIST=$(BUILD)/5_4_vt.swaps --env SFA_SWAP_STAGE=5_4_vt
+
+# Leakage recovery: slower flavors wherever the extracted timing allows,
+# chosen and applied in the same way
+leakage-plan: vt
+	$(STAGE) 5_5_leakage_plan leakage_plan $(BUILD)/5_4_vt.odb $(SCRIPTS)/backend.tcl $(SDCS) \
+		--env SFA_LEAKAGE_SETUP_FLOOR=$(LEAKAGE_SETUP_FLOOR) --env SFA_LEAKAGE_HOLD_FLOOR=$(LEAKAGE_HOLD_FLOOR) \
+		--output $(BUILD)/5_5_leakage.swaps
+
+leakage: leakage-plan
+	$(STAGE) 5_5_leakage vt_apply $(BUILD)/5_4_vt.odb $(BUILD)/5_5_leakage.swaps $(SCRIPTS)/backend.tcl \
+		$(SDCS) --env SFA_SWAP_SOURCE=5_4_vt --env SFA_SWAP_LIST=$(BUILD)/5_5_leakage.swaps \
+		--env SFA_SWAP_STAGE=5_5_leakage
 
 # Filler, final database, DEF, netlist and GDS
-finish: vt
-	$(STAGE) final finish $(BUILD)/5_4_vt.odb $(SCRIPTS)/backend.tcl \
+finish: leakage
+	$(STAGE) final finish $(BUILD)/5_5_leakage.odb $(SCRIPTS)/backend.tcl \
 		$(SCRIPTS)/check_gds.py $(SDCS) --output $(BUILD)/final.gds
 
 # Picture of the routed layout from the GDS

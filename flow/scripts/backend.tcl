@@ -178,9 +178,13 @@ proc extract_routed {name {corners {slow fast}}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::build/$name.spef
+    read_routed_parasitics $::build/$name.spef $corners
+}
+
+proc read_routed_parasitics {spef corners} {
     foreach pass {1 2} {
         foreach corner $corners {
-            read_spef -corner $corner $::build/$name.spef
+            read_spef -corner $corner $spef
         }
         if {$pass == 1} { read_constraints func 0 }
     }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-load_typical_stage 5_4_vt
+load_typical_stage 5_5_leakage
 
 # Filler in every row
 # Decap cells are left out because added after routing they can break the

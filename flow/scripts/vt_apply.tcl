@@ -1,11 +1,12 @@
-# The swaps of vt_plan.tcl on the routed database
+# A list of threshold-voltage swaps on a routed database
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-load_clocked_stage 5_3_eco
+set stage $::env(SFA_SWAP_STAGE)
+load_clocked_stage $::env(SFA_SWAP_SOURCE)
 
-set stream [open $::build/5_4_vt.swaps]
+set stream [open $::env(SFA_SWAP_LIST)]
 set count 0
 while {[gets $stream line] >= 0} {
     lassign $line name to from
@@ -21,7 +22,7 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "cells swapped: $count"
 
-save_stage 5_4_vt
-report_stage vt
-extract_routed 5_4_vt
-report_backend 5_4_vt
+save_stage $stage
+report_stage $stage
+extract_routed $stage
+report_backend $stage

@@ -60,7 +60,8 @@ set rvt [expr {100.0 * [dict get $counts R] / $total}]
 set lvt [expr {100.0 * [dict get $counts L] / $total}]
 set slvt [expr {100.0 * [dict get $counts SL] / $total}]
 
-# Leakage at the typical corner
+# Leakage at the typical corner, in total and split into the macros and
+# the standard cells by flavor. The split must add up to the total.
 set leakage ""
 sta::redirect_string_begin
 report_power
@@ -74,6 +75,25 @@ if {$leakage eq ""} {
     puts "ERROR: no total line in the power report"
     exit 1
 }
+set parts [dict create macros 0.0 R 0.0 L 0.0 SL 0.0 other 0.0]
+set scene [sta::cmd_scene]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set part macros
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] ||
+              ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> part]} {
+        set part other
+    }
+    set power [sta::instance_power [sta::find_instance [$inst getName]] $scene]
+    dict set parts $part [expr {[dict get $parts $part] + [lindex $power 2]}]
+}
+set split 0.0
+dict for {part value} $parts { set split [expr {$split + $value}] }
+if {abs($split - $leakage) > 0.001 * $leakage} {
+    puts [format "ERROR: leakage split %.4g W does not add up to the total %.4g W" $split $leakage]
+    exit 1
+}
 
 set out [open $report w]
 puts $out "database        $database"
@@ -82,6 +102,9 @@ puts $out [format "RVT             %d (%.1f%%)" [dict get $counts R] $rvt]
 puts $out [format "LVT             %d (%.1f%%)" [dict get $counts L] $lvt]
 puts $out [format "SLVT            %d (%.1f%%)" [dict get $counts SL] $slvt]
 puts $out [format "leakage TT      %.4g mW" [expr {$leakage * 1e3}]]
+foreach {part label} {macros "  macros      " R "  RVT cells   " L "  LVT cells   " SL "  SLVT cells  " other "  other cells "} {
+    puts $out [format "%s  %.4g mW" $label [expr {[dict get $parts $part] * 1e3}]]
+}
 close $out
 puts [exec cat $report]
 
