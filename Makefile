@@ -27,7 +27,7 @@ export NUM_CORES
 STAGE = python3 $(SCRIPTS)/run_stage.py
 
 .PHONY: synth settings floorplan scan-swap taps pdn place scan-stitch repair detail-place \
-	report image check-floorplan check-faults signoff-early ci-flow flow clean-flow
+	report image check-floorplan check-faults plant-fault signoff-early ci-flow flow clean-flow
 
 flow: detail-place report
 
@@ -96,6 +96,16 @@ check-floorplan:
 
 check-faults:
 	bash $(SCRIPTS)/check_faults.sh
+
+# One fault of check_faults.sh planted in a stage's database in place, for
+# the sign-off tool's throw-away copies of the build. The stage's stamp is
+# removed as well, so that a later run of the flow remakes it.
+FAULT_STAGE ?= 3_2_scan_stitch
+
+plant-fault:
+	rm -f $(BUILD)/$(FAULT_STAGE).*.stamp
+	SFA_FAULT=$(FAULT) SFA_FAULT_SOURCE=$(BUILD)/$(FAULT_STAGE).odb SFA_FAULT_ODB=$(BUILD)/$(FAULT_STAGE).odb \
+		openroad -exit -no_init -threads $(NUM_CORES) $(SCRIPTS)/faults.tcl
 
 signoff-early:
 	signoff run signoff/sfa.toml --early $(BUILD)/$(CHECK_STAGE).odb --out build/signoff/sfa.early

@@ -1,37 +1,66 @@
 Integration notes
 =================
 
-Flatworm-SFA is delivered as a hard block, ``sfa``, for the terminal ASIC's top
-level. These notes cover what the top-level owner needs to place it, clock it,
-program it and time it.
+Flatworm-SFA is delivered to the terminal ASIC's top level as a hard block,
+``sfa``, a die of 272.70 x 137.43 um with its long edges north and south. It
+takes snapshots from the channelizer on its west edge, and its report and
+ring pins face the acquisition controller, which abuts its east edge.
+The measured figures here are those of run R09, the first closed database,
+which passed sign-off. Leakage recovery has not been run on it yet, so every
+figure marked R09 will change with the final database.
 
 Views
 -----
 
-``make views`` builds the routed database if needed and writes the hand-off
-views into ``build/sfa/views``:
+``make views`` builds the routed database if it is out of date and writes
+the hand-off views into ``build/sfa/views``. None of them is committed,
+because the requirements leave netlists, GDS and SPEF out of the
+repository's scope, so the top level takes them from a build.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+     - corner
+     - size (R09)
    * - ``sfa.gds``
      - layout, standard cells as instances, the macros as their kit views
+     -
+     - 100.7 MB
    * - ``sfa.v``
-     - routed netlist without filler and tap cells
+     - routed netlist without filler, tap and decap cells
+     -
+     - 6.4 MB
    * - ``sfa.lef``
-     - abstract with signal pins on M4 and M5, supply pins on M9, and
-       obstructions on M1 to M8
-   * - ``sfa_slow.lib``, ``sfa_fast.lib``
-     - timing models at SS and FF
+     - abstract with the signal pins, the supply pins on M9 and obstructions
+       on M1 to M8
+     -
+     - 27.1 kB
+   * - ``sfa_slow.lib``
+     - timing model
+     - SS, 0.63 V, 100 C
+     - 144.2 kB
+   * - ``sfa_fast.lib``
+     - timing model
+     - FF, 0.77 V, 0 C
+     - 143.8 kB
    * - ``sfa.spef``
-     - parasitics of the routed wires (the kit has one set of extraction
-       rules, so one file serves both corners)
+     - parasitics of the routed wires
+     - all (the kit has one set of extraction rules)
+     - 85.5 MB
    * - ``sfa.sdc``
      - the functional-mode constraints
+     -
+     - 4.8 kB
    * - ``sfa_model.sdc``
      - the copy that the timing models were written from
+     -
+     - 4.8 kB
+   * - ``README``
+     - the folder's contents and how the models were written
+     -
+     - 1.0 kB
 
 Each timing model is written in an OpenROAD session that has only its own
 corner loaded, because with both loaded the fast model takes the slow
@@ -39,57 +68,230 @@ clock-to-output and hides hold misses at the top level. The models are also
 written without the SDC's driving cell, so that their arcs do not contain the
 clock port's driver (about 27 ps at SS), which the top level adds with its
 own. ``make check-views`` reads every view back and checks that the fast
-model's clock-to-output is below the slow one's. The SDC sources the sign-off
-tool's ``sdc.tcl`` for the port budgets, so the top level needs that tool
-installed or must replace the two ``at_mean_arrival`` lines with its own clock
-arrival. Paths that touch the SRAM macros rest on their typical-only Liberty
-and are estimates.
+model's clock-to-output is below the slow one's. It passed on R09's views.
 
-Placement and supply
---------------------
+``sfa.sdc`` is the project's functional SDC as the timer reads it on the
+routed database, written out again. Its clocks are propagated, and every port
+delay has as its reference pin the clock pin of the register nearest the mean
+clock arrival, so the budgets count from that arrival at either corner. The
+file sources nothing. ``make check-views`` reads it in a fresh OpenSTA session
+that has only ``sfa.v``, ``sfa.spef`` and the kit's Liberty, and fails on any
+warning, on a port without both of its delays and on an unconstrained
+endpoint. The shift-mode constraints are not among the views. Paths that
+touch the SRAM macros rest on their typical-only Liberty and are estimates.
 
-The block is a 2:1 rectangle with its long edges north and south. The ingress
-pins are at mid-height on the west edge, where the channelizer's wires arrive,
-and the report and ring pins are on the east edge, where the acquisition
-controller abuts. Clock, reset and scan pins are on the south edge. Signals
-use M1 to M7 only, so the top level may route over the block on M8 and M9
-only where it joins the block's supply straps there. The block's supply pins
-are its M9 straps.
+Pins
+----
 
-Static IR drop inside the block is held to 3% of the supply per rail, with the
-macros at their assumed power (2.5 mW for each 256x256 macro and 1.0 mW for
-each 256x64 macro). The top level must hold its own grid's drop to its share,
-because the two drops add.
+Every signal pin is a 0.024 x 0.084 um shape on the die edge. The LEF gives
+their exact positions, in um from the block's lower left corner. The flow
+places the pins again after global placement and after scan stitching, next
+to the cells they serve, so the positions below are R09's and move whenever
+placement is redone. The LEF of the delivered database is the one to use.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``core_clk`` (889 ps) and ``ring_clk`` (10 ns) are asynchronous. Both must run
-while their reset is asserted. Each reset is synchronized inside the block, so
-the resets may be driven from any source. At power-up the core reset must be
-released at least 5 ``ring_clk`` cycles after the ring reset. After that
-either reset may be asserted alone at any time. The minimum lengths are in the
-interface specification.
+   * - group
+     - ports
+     - pins
+     - edge
+     - layer
+     - position along the edge (R09)
+   * - snapshot ingress
+     - ``snap_data[23:0]``, ``snap_sos``, ``snap_valid``, ``snap_ready``
+     - 27
+     - west
+     - M4
+     - y = 68.3 to 83.3
+   * - report egress
+     - ``rpt_data[63:0]``, ``rpt_valid``, ``rpt_ready``
+     - 66
+     - east
+     - M4
+     - y = 26.2 to 48.3
+   * - register ring
+     - ``ring_in_data[15:0]``, ``ring_in_valid``, ``ring_out_data[15:0]``,
+       ``ring_out_valid``
+     - 34
+     - east
+     - M4
+     - y = 22.7 to 26.1
+   * - clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``ring_rst_n``, ``ring_clk``
+     - 4
+     - south
+     - M5
+     - x = 4.1, 93.1, 117.1 and 119.2, in that order
+   * - scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - south
+     - M5
+     - x = 4.0 to 261.7
+   * - supply
+     - ``VDD``, ``VSS``
+     - 13 straps each
+     - whole block
+     - M9
+     - north-south straps 1.6 um wide, from y = 1.07 to 136.36
+
+That makes 164 signal pins, 27 on the west edge, 100 on the east edge and 37
+on the south edge. The north edge has none, because the six macros stand
+against it. Inside, the block routes its signals on M2 to M7 (R09 has no
+signal wire on M1, M8 or M9). The abstract obstructs M1 to M8 over the whole
+outline, so the top level can cross the block only on M9, between the supply
+straps.
+
+Supply and power
+----------------
+
+The supply pins are the block's M9 straps, 21.6 um apart for each net, with
+VDD from x = 6.18 um and VSS from x = 2.98 um. Below them the block has its
+own grid down to the M1 and M2 rails (floorplan notes, Power grid). The top
+level feeds the block through these straps.
+
+Power was analysed at TT on the activity of the testbench's workload run, a
+sustained snapshot stream over 72.1 us of simulated time. The activity comes
+from a run without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (R09, TT, 0.7 V)
+     - value
+   * - total on the workload
+     - 59.1 mW, about 84 mA per rail
+   * - SRAM macros
+     - 31.9 mW, of which 12.0 mW is their assumed power
+   * - combinational cells
+     - 11.8 mW
+   * - sequential cells
+     - 10.1 mW
+   * - clock network
+     - 5.3 mW
+   * - leakage, without activity
+     - 0.83 mW, of which 0.77 mW is the macros' Liberty leakage
+
+Sign-off adds the assumed macro power, 2.5 mW for each 256x256 macro and
+1.0 mW for each 256x64 macro (12.0 mW for the four and the two), to what the
+macros' typical Liberty gives. The standard cells leak only 0.06 mW at TT,
+so the leakage recovery that follows R09 can move only that part of the
+0.83 mW.
+
+Static IR drop was analysed with ideal supplies on the 13 M9 straps of each
+net and the 59.1 mW above. In R09 the worst drop is 1.32% of the supply
+(9.25 mV) on VDD, at the clock buffer beside CT0, and 1.07% (7.49 mV) on VSS,
+at the one beside CT1. The specification's limit is 3% per rail. Because it
+rests on the assumed macro power, this is an estimate. The drop in the top
+level's grid up to the block's straps adds to it, so the chip's budget must
+leave room for both.
+
+Clocks
+------
+
+``core_clk`` (889 ps) and ``ring_clk`` (10 ns) are asynchronous, and both
+enter at the south edge. The timing models carry the clock insertion of the
+block as the minimum and maximum clock tree path of each clock pin, for the
+rising edge. These values exclude the port driver and the 5% OCV derate. The
+minimum is set by the SRAM macros, which are clocked early on purpose
+(specification, Memories), so the mean register arrival is the figure to
+balance the block against. We measured it in an OpenROAD session on R09's
+``final.odb`` with the views' SPEF, as the midpoint of the early and late
+arrival at each register, as sign-off does. With the SDC's driver the session
+gives sign-off's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (R09, ps)
+     - core_clk, SS
+     - core_clk, FF
+     - ring_clk, SS
+     - ring_clk, FF
+   * - minimum clock tree path in the model
+     - 310.1
+     - 179.2
+     - 120.0
+     - 66.5
+   * - maximum clock tree path in the model
+     - 441.1
+     - 248.4
+     - 162.2
+     - 89.9
+   * - mean register arrival from the clock pin
+     - 402.8
+     - 226.5
+     - 139.3
+     - 76.2
+   * - mean register arrival with a BUFx4 driver (sign-off)
+     - 429.8
+     - 235.4
+     - 156.4
+     - 83.0
+   * - skew between registers
+     - 62.8
+     - 35.0
+     - 31.8
+     - 17.7
+
+The skew covers the 7,790 ``core_clk`` and 386 ``ring_clk`` registers. The
+131 ``core_clk`` registers on ports are within 22.0 ps of the mean at SS, and
+the 38 on ``ring_clk`` within 14.8 ps.
+
+Resets and power-up
+-------------------
+
+Each reset pin is asynchronous and is synchronized inside the block, so it
+may be driven from any source. Both clocks must run while their reset is
+asserted. The first reset after power-up must follow this order:
+
+1. Start both clocks and assert ``core_rst_n`` and ``ring_rst_n`` together.
+2. Hold each low for at least 4 cycles of its own clock.
+3. Release ``ring_rst_n``.
+4. Release ``core_rst_n`` at least 5 ``ring_clk`` cycles (50 ns) later.
+
+Until the ring reset has acted, the ring's handshake registers hold no
+defined value. Released first, the core would copy settings that were never
+written and raise ``snap_ready`` with them for up to 100 ns (design review,
+SR-3). The four-state netlist simulation applies this order. After the
+first reset either reset may be asserted alone, at any time and in any order
+(interface specification, Resets).
 
 Programming
 -----------
 
-After reset the engine is disabled and its threshold is at full scale. A
-typical start-up over the register ring is:
+After reset the engine is disabled and its threshold is at full scale
+(``THRESHOLD`` = 0xFFFFFF). A typical start-up over the register ring is:
 
-1. Write ``PATTERN``, ``THRESHOLD``, ``BEAM_SHIFT``, ``METRIC_SHIFT``,
-   ``ROW_SCHEDULE`` and ``COL_SCHEDULE``.
+1. Write ``PATTERN`` and ``THRESHOLD``, and ``BEAM_SHIFT``,
+   ``METRIC_SHIFT``, ``ROW_SCHEDULE`` and ``COL_SCHEDULE`` where their reset
+   values do not suit.
 2. Write ``ENABLE`` = 1.
-3. Send snapshots. The first report can appear about 2,000 cycles after a
-   snapshot's first element.
+3. Send snapshots.
+
+The node address is 0x01, so a write of 1 to ``ENABLE`` is the three flits
+0x8100, 0x0000 and 0x0001, and a read of ``REPORTS`` starts with the header
+0x0111. In simulation of the isolated and threshold-zero cases, beam 0 of
+the first snapshot was reported 631 ``core_clk`` cycles after the snapshot's
+first element, and with ``rpt_ready`` held high the snapshot's last beam
+follows 1,023 cycles later.
 
 Settings written while the engine runs apply from the next snapshot that
-starts after they reach the core (within 100 ns of the write). Disabling the
-engine restarts the beam history at the next enabled snapshot, so the first
-31 snapshots after an enable use a partly masked window.
+starts after the core has taken them, within 100 ns of the write. Disabling
+the engine restarts the beam history at the next enabled snapshot. The first
+31 snapshots after an enable therefore use a partly masked window, and the
+first eight of them always give a metric of 0.
 
 Timing budgets
 --------------
+
+The budgets below are what the block was closed to. Each delay counts from
+the mean clock arrival at the block's registers, and every minimum delay is
+0, so an input must hold until the edge has reached those registers. The
+top level's clock tree should therefore treat each clock pin as a sink with
+the mean register arrival of the clock table as its insertion, so that the
+block's registers see the edge together with those of the top level.
 
 .. list-table::
    :header-rows: 1
@@ -98,18 +300,56 @@ Timing budgets
      - budget outside the block
      - note
    * - ``snap_*``
-     - 578 ps each way
-     - the channelizer drives from its FIFO read mux and takes ``snap_ready``
-       into its read enable
+     - 578 ps each way on ``core_clk``
+     - the channelizer drives from its FIFO read mux and takes
+       ``snap_ready`` into its read enable. Inside, the ingress capture paths
+       have the least margin, 4.2 ps of setup at SS in R09
    * - ``rpt_*``
-     - 400 ps each way
+     - 400 ps each way on ``core_clk``
      - ``rpt_ready`` reaches the FIFO pop inside the block without a register
    * - ``ring_*``
      - 4.5 ns each way on ``ring_clk``
      -
-   * - ``scan_*``
-     - 40% of 5 ns
-     - shift mode only
+   * - ``scan_in``, ``scan_out``, ``scan_en``, functional mode
+     - 40% of the chain's clock, 355.6 ps on ``core_clk`` (chains 0 to 14
+       and ``scan_en``) and 4 ns on ``ring_clk`` (chain 15)
+     - the only mode in the views
+   * - every port, shift mode
+     - 2 ns, 40% of the 5 ns shift clock
+     - both clocks at 5 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - the wire to the first synchronizer stage is held within 889 ps inside
+       the block
 
-Budgets count from the mean clock arrival at the block's registers. The top
-level's clock tree must present the block's clock pins with that arrival.
+Inputs are driven by BUFx4_ASAP7_75t_R in the budgets, and outputs see
+10 fF on ``snap_ready`` and 4 fF elsewhere.
+
+Known limits
+------------
+
+The block is built with ``N_HYP`` = 1 (specification, Size), so only
+hypothesis 0, the zero residual frequency, is searched and the report's
+hypothesis field (bits 46:44) is always 0. A beacon with a residual of
++/-1/16 cycle per symbol (62.5 kHz at one symbol per 1,000 ns) turns by
+2 pi/16 from one symbol to the next, so each 8-symbol segment sum reaches
+only 0.641 of its aligned value, a coherent loss of 3.9 dB. The metric ``M``
+goes with ``|D|**2``, and ``D`` sums products of two segment sums, so ``M``
+falls to 0.169 of its zero-residual value, a loss of 7.7 dB. This is the
+figure to set the threshold against. The turn between segments drops out of
+the differential product. At +/-2/16 cycle per symbol the eight samples of a
+segment cancel, and such a beacon gives a metric near 0. We computed the loss
+in Python as ``|sum(exp(j 2 pi m / 16) for m = 0 .. 7)| / 8``, and the
+reference model's correlator agrees within 0.1 dB (7.8 dB on ``M`` for a
+constant pattern seen through the +1/16 hypothesis, whose 6-bit rotation
+constants cost the difference).
+
+The specification keeps M7 for signals, yet the block's grid has sparse M7
+straps, 12 for VDD and 13 for VSS, 0.544 um wide and 21.6 um apart for each
+net, running north-south. M6 and M8 both run east-west, so they meet only
+through M7. pdngen drops the stacked vias from M5 to M8 where they would
+pass an M6 strap of the other net, and it refuses to repair the M6 channels
+when M6 is tied straight to M9, so we added these straps (floorplan notes,
+Power grid). They take about 5% of M7's tracks inside the block. The
+abstract obstructs M7 over the whole outline anyway, so they do not change
+what the top level can route.

@@ -2,8 +2,9 @@
 # and the project's own checks. It takes hours, so CI does not run it.
 
 VT_STAGE ?= final
-SIGNOFF_CHECKS := signoff-run check-floorplan-final vt-share check-scan check-xprop \
-	views-write check-views
+# The views are written first, because sign-off's faults check reads them.
+SIGNOFF_CHECKS := views-write signoff-run check-floorplan-final vt-share check-scan check-xprop \
+	check-views
 
 .PHONY: signoff signoff-run check-floorplan-final vt-share
 
@@ -17,7 +18,7 @@ signoff: backend
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/sfa.toml -j $(NUM_CORES) --out build/signoff/sfa
+	signoff run signoff/sfa.toml --release -j $(NUM_CORES) --out build/signoff/sfa
 
 check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_2_scan_stitch

@@ -32,16 +32,32 @@ check-views:
 	@$(call VIEWS_SESSION,$(VIEWS),check_views,check_views); status=$$?; \
 		grep -E '^(PASS|FAIL|clock-to-output)' $(SFA_LOGS)/check_views.log; exit $$status
 
-# The check on views whose fast model is the slow one, which it must refuse
+# A copy of the views as links, without the file that a fault replaces
+VIEWS_COPY = rm -rf $(VIEWS_FAULTS)/$(1) && mkdir -p $(VIEWS_FAULTS)/$(1) && \
+	ln -s $(VIEWS)/* $(VIEWS_FAULTS)/$(1)/ && rm $(VIEWS_FAULTS)/$(1)/$(2)
+# The check on a copy, which must fail with the fault's message
+VIEWS_REFUSED = if $(call VIEWS_SESSION,$(VIEWS_FAULTS)/$(1),check_views,check_views_$(1)); then \
+		echo "FAIL check-views passed $(2)"; exit 1; fi; \
+	grep -E '^(FAIL|clock-to-output)' $(SFA_LOGS)/check_views_$(1).log; \
+	grep -q '^FAIL .*$(3)' $(SFA_LOGS)/check_views_$(1).log || \
+		{ echo "FAIL check-views did not report $(2)"; exit 1; }; \
+	echo "PASS check-views refused $(2)"
+
+# The check on views with one planted fault each: a fast model that is the
+# slow one, a delivered SDC that sources the sign-off tool's procedures
+# again, and one without the late input delay of snap_sos
 check-views-faults:
 	rm -rf $(VIEWS_FAULTS)
-	mkdir -p $(VIEWS_FAULTS) $(SFA_LOGS)
-	ln -s $(VIEWS)/* $(VIEWS_FAULTS)/
-	rm $(VIEWS_FAULTS)/sfa_fast.lib
-	cp $(VIEWS)/sfa_slow.lib $(VIEWS_FAULTS)/sfa_fast.lib
-	@if $(call VIEWS_SESSION,$(VIEWS_FAULTS),check_views,check_views_faults); then \
-		echo "FAIL check-views passed a fast model that is the slow one"; exit 1; fi
-	@grep -E '^(FAIL|clock-to-output)' $(SFA_LOGS)/check_views_faults.log
-	@grep -q '^FAIL .*clock-to-output' $(SFA_LOGS)/check_views_faults.log || \
-		{ echo "FAIL check-views did not find the slow clock-to-output in the fast model"; exit 1; }
-	@echo "PASS check-views refused a fast model with the slow clock-to-output"
+	mkdir -p $(SFA_LOGS)
+	$(call VIEWS_COPY,fast-model,sfa_fast.lib)
+	cp $(VIEWS)/sfa_slow.lib $(VIEWS_FAULTS)/fast-model/sfa_fast.lib
+	@$(call VIEWS_REFUSED,fast-model,a fast model with the slow clock-to-output,clock-to-output)
+	$(call VIEWS_COPY,sdc-source,sfa.sdc)
+	sed '1i source /opt/signoff/sdc.tcl' $(VIEWS)/sfa.sdc > $(VIEWS_FAULTS)/sdc-source/sfa.sdc
+	@$(call VIEWS_REFUSED,sdc-source,an SDC that sources the sign-off tool,sources /opt/signoff/sdc.tcl)
+	$(call VIEWS_COPY,sdc-delay,sfa.sdc)
+	grep -v '^set_input_delay .* -max .*\[get_ports {snap_sos}\]$$' $(VIEWS)/sfa.sdc \
+		> $(VIEWS_FAULTS)/sdc-delay/sfa.sdc
+	@test $$(wc -l < $(VIEWS_FAULTS)/sdc-delay/sfa.sdc) -eq $$(($$(wc -l < $(VIEWS)/sfa.sdc) - 1)) || \
+		{ echo "FAIL the late input delay of snap_sos is not one line of sfa.sdc"; exit 1; }
+	@$(call VIEWS_REFUSED,sdc-delay,an SDC without the late input delay of snap_sos,snap_sos (max))

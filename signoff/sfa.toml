@@ -85,3 +85,49 @@ max = 272.71
 figure = "die_height_um"
 min = 137.42
 max = 137.44
+
+# Own checks, each on one of its deliberate faults
+# Every build damages a built file of the copy in place, so that each check
+# runs as sign-off runs it, on its usual input.
+[[fault]]
+name = "floorplan-pins"
+build = "make plant-fault FAULT=pins"
+command = "make check-floorplan-final"
+says = "FAIL pins"
+needs = ["build/sfa/3_2_scan_stitch.odb", "build/sfa/2_3_tapcell.odb"]
+
+[[fault]]
+name = "vt-mix"
+build = "make plant-fault FAULT=vt-mix FAULT_STAGE=final"
+command = "make vt-share"
+says = "FAIL SLVT share"
+needs = ["build/sfa/final.odb"]
+
+[[fault]]
+name = "scan-chain-7-SI"
+build = "python3 tests/scan/break_chain.py build/sfa/final.v build/sfa/final.v --chain 7 --pin SI"
+command = "make check-scan"
+says = "SCAN FAIL chain 7"
+needs = ["build/sfa/final.v"]
+release = true
+
+[[fault]]
+name = "xprop-rpt_valid-reset"
+build = "python3 tests/xprop/remove_reset.py build/sfa/final.v build/sfa/final.v --port rpt_valid"
+command = "make check-xprop"
+says = "XPROP FAIL rpt_valid unknown"
+needs = ["build/sfa/final.v"]
+
+[[fault]]
+name = "views-fast-model"
+build = "cp build/sfa/views/sfa_slow.lib build/sfa/views/sfa_fast.lib"
+command = "make check-views"
+says = "FAIL fast clock-to-output"
+needs = ["build/sfa/views/*"]
+
+[[fault]]
+name = "views-sdc-source"
+build = "sed -i '1i source /opt/signoff/sdc.tcl' build/sfa/views/sfa.sdc"
+command = "make check-views"
+says = "sources /opt/signoff/sdc.tcl"
+needs = ["build/sfa/views/*"]

@@ -133,8 +133,27 @@ if {[dict size $delays] == 2 && [dict get $delays fast] >= [dict get $delays slo
         [dict get $delays fast] [dict get $delays slow]]
 }
 
+# Delivered constraints
+# A fresh OpenSTA session reads sfa.sdc with only the netlist, the
+# parasitics and the kit's Liberty, as the top level would.
+if {[readable sfa.v] && [readable sfa.spef] && [readable sfa.sdc]} {
+    if {[auto_execok sta] eq ""} {
+        failed "sta is not installed, so sfa.sdc was not read back"
+    } else {
+        set script [file join [file dirname [info script]] check_views_sdc.tcl]
+        set status [catch {exec sta -no_init -no_splash -exit -threads $::env(NUM_CORES) $script 2>@1} output]
+        regsub {\n?child process exited abnormally$} $output "" output
+        puts $output
+        set found [regexp -all -line {^FAIL } $output]
+        incr failures $found
+        if {!$found && ($status || ![regexp -line {^PASS } $output])} {
+            failed "the session reading sfa.sdc ended without a verdict"
+        }
+    }
+}
+
 if {$failures} {
     puts "FAIL views: $failures checks failed"
     exit 1
 }
-puts "PASS views: [llength $names] files, [llength $ports] ports, both timing models read, fast clock-to-output below slow"
+puts "PASS views: [llength $names] files, [llength $ports] ports, both timing models read, fast clock-to-output below slow, sfa.sdc read alone"

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set views $::env(SFA_VIEWS)
+load_libraries
 read_db $::build/final.odb
 
 # Layout and netlist
@@ -47,23 +48,66 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/sfa.spef
 
 # Constraints
-# The timing models are written from a copy without the driving cell. With
-# it, every arc would carry the clock port's driver, about 27 ps at SS,
+# The project's SDC takes its port budgets from the sign-off tool's
+# procedures, which measure the mean clock arrival at the registers. It is
+# read here on the routed database and the timer writes it out again, with
+# the clocks propagated and every budget referenced to the clock pin that
+# the procedures chose, so the delivered SDC needs no other file.
+read_spef $views/sfa.spef
+set ::clock_tree_built 1
+read_constraints func 0
+write_sdc -no_timestamp $views/sfa.written.sdc
+
+# Both corners' Liberty is loaded, so the writer repeats the macros' derates
+# once for each copy of their library. Repeated commands are dropped. The
+# timing models are written from a copy without the driving cells. With
+# them, every arc would carry the clock port's driver, about 27 ps at SS,
 # which the top level adds again with its own.
-file copy -force $::env(SFA_SDC_FUNC) $views/sfa.sdc
-set in [open $::env(SFA_SDC_FUNC)]
-set out [open $views/sfa_model.sdc w]
-set dropped 0
+set in [open $views/sfa.written.sdc]
+set commands {}
+set command ""
 foreach line [split [read -nonewline $in] "\n"] {
-    if {[regexp {^\s*set_driving_cell\y} $line]} {
+    append command $line
+    if {[string index $line end] eq "\\"} {
+        append command "\n"
+        continue
+    }
+    lappend commands $command
+    set command ""
+}
+close $in
+file delete $views/sfa.written.sdc
+
+set out [open $views/sfa.sdc w]
+puts $out "# sfa functional mode on the routed database (ps, fF)"
+puts $out "# Port delays count from the clock arrival at their reference pin, the"
+puts $out "# register clock pin nearest the mean arrival at SS and FF."
+puts $out "set_units -time ps -capacitance fF"
+set model [open $views/sfa_model.sdc w]
+puts $model "# sfa functional mode for the timing models, sfa.sdc without the driving cells (ps, fF)"
+puts $model "set_units -time ps -capacitance fF"
+set written {}
+set heading ""
+set dropped 0
+foreach command $commands {
+    if {[regexp {^#+$} $command] || [regexp {^# Created by} $command]} continue
+    if {[regexp {^#\s*(.+)$} $command -> heading]} continue
+    if {[dict exists $written $command]} continue
+    dict set written $command 1
+    if {$heading ne ""} {
+        foreach stream [list $out $model] { puts $stream "\n# $heading" }
+        set heading ""
+    }
+    puts $out $command
+    if {[regexp {^set_driving_cell\y} $command]} {
         incr dropped
         continue
     }
-    puts $out $line
+    puts $model $command
 }
-close $in
 close $out
-puts "dropped $dropped set_driving_cell lines from the model constraints"
+close $model
+puts "wrote [dict size $written] commands, dropped $dropped set_driving_cell commands from the model constraints"
 
 # Contents
 set readme [open $views/README w]
@@ -78,12 +122,14 @@ sfa_fast.lib   timing model at FF
 sfa.sdc        functional constraints of the block
 sfa_model.sdc  the constraints the timing models were written with
 
-sfa.sdc sources /opt/signoff/sdc.tcl, the sign-off tool's procedures for
-the port budgets (at_mean_arrival), so it reads only where that file exists.
+sfa.sdc is the project's functional SDC as the timer read it on the routed
+database, written out again. Its clocks are propagated and every port delay
+has the clock pin of the register nearest the mean clock arrival as its
+reference pin, so it reads with sfa.v, sfa.spef and the kit's Liberty alone.
 
 Each timing model comes from a session with only its own corner's Liberty
 loaded, the parasitics of sfa.spef, propagated clocks and scan_en held at 0.
-sfa_model.sdc is sfa.sdc without its set_driving_cell line, so that the
+sfa_model.sdc is sfa.sdc without its set_driving_cell lines, so that the
 arcs do not include the clock port's driver: give the ports the drivers of
 the top level instead.}
 close $readme

@@ -15,15 +15,11 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::build/final.odb
 
-# Parasitics and constraints
-# The SPEF is read again after the SDC, as in the flow's extraction: the
-# port budgets need it first, and a load set after it is timed wrongly
-# until it is read again.
-set ::clock_tree_built 1
+# Constraints and parasitics
+# The SPEF is read after the SDC, because a load set after it is timed
+# wrongly until the SPEF is read again.
 set ::env(SFA_SDC_FUNC) $views/sfa_model.sdc
-foreach pass {1 2} {
-    read_spef $views/sfa.spef
-    if {$pass == 1} { read_constraints func 0 }
-}
+read_constraints func 0
+read_spef $views/sfa.spef
 
 write_timing_model -library_name sfa_$corner -cell_name sfa $views/sfa_$corner.lib

@@ -91,7 +91,10 @@ placement, `make backend` continues through the clock tree, routing, the
 repair and the Vt stage on the routed database to the GDS, `make views` writes the hand-off
 views, and `make signoff` rebuilds everything and runs the sign-off tool
 and the project's own checks. `make report` and `make image` give a stage's
-timing and picture.
+timing and picture. Sign-off's `faults` check plants one deliberate fault of
+each of the project's own checks in a copy of the build and expects the check
+to fail (`[[fault]]` in `signoff/sfa.toml`). The scan fault is planted only
+with `--release`, because the clean scan run takes about three minutes.
 
 The project needs these tools, all installed on the build machine:
 
@@ -99,6 +102,7 @@ The project needs these tools, all installed on the build machine:
 |---|---|
 | `signoff` | the project's sign-off (only `SIGNOFF PASS` is signed off) |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis driver, floorplan, placement |
+| OpenSTA (`sta`) | reading the delivered SDC back as the top level would |
 | Yosys with `read_slang` | synthesis |
 | Verilator 5 | testbench |
 | Icarus Verilog | four-state simulation |
