@@ -50,9 +50,29 @@ proc swap_to {inst flavor} {
     $inst swapMaster [[ord::get_db] findMaster ${stem}$flavor]
 }
 
+# The unit of a cell: synthesis is flat, so only registers keep their
+# module's name. A cell belongs to the unit of the first register that it
+# reaches forward, or to the top level.
 proc unit_of {inst} {
-    set name [$inst getName]
-    if {[regexp {^(u_[a-z_0-9]+)\.} $name -> unit]} { return $unit }
+    set queue [list $inst]
+    set seen [dict create]
+    while {[llength $queue] && [dict size $seen] < 2000} {
+        set next [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$next getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set cell [$load getInst]
+                if {[dict exists $seen [$cell getName]]} continue
+                dict set seen [$cell getName] 1
+                if {[is_flop [$cell getMaster]] || [[$cell getMaster] isBlock]} {
+                    if {[regexp {^(u_[a-z_0-9]+)\.} [$cell getName] -> unit]} { return $unit }
+                    return top
+                }
+                lappend queue $cell
+            }
+        }
+    }
     return top
 }
 
@@ -82,7 +102,7 @@ proc path_swaps {path_end} {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
         if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-            set name [get_full_name [$pin instance]]
+            set name [[sta::sta_to_db_inst [$pin instance]] getName]
             if {[dict exists $::step_masters $name]} {
                 set delay [expr {$arrival - $last}]
                 lappend found [list $name [expr {$delay / [dict get $::step_saved $name]}]]
@@ -93,21 +113,25 @@ proc path_swaps {path_end} {
     return [lmap item [lsort -real -decreasing -index 1 $found] {lindex $item 0}]
 }
 
-# Swapped cells that load the nets of a path without lying on it. Their
-# input pins can slow the path a little.
+# Swapped cells next to a path: the loads of its nets, whose input pins
+# slow the path a little, and the drivers of its cells' other inputs, whose
+# slower slews can set the slew at a path cell's output
 proc side_swaps {path_end} {
     set found {}
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
-        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-        set output [[sta::sta_to_db_inst [$pin instance]] findITerm [lindex [split [get_full_name $pin] /] end]]
-        if {[$output getNet] eq "NULL"} continue
-        foreach iterm [[$output getNet] getITerms] {
-            set name [[$iterm getInst] getName]
-            if {[dict exists $::step_masters $name]} { lappend found $name }
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set name [[$other getInst] getName]
+                if {[dict exists $::step_masters $name]} { lappend found $name }
+            }
         }
     }
-    return $found
+    return [lsort -unique $found]
 }
 
 proc endpoint_object {name} {
@@ -261,8 +285,8 @@ dict for {name refusal} $refused {
 puts $report "\nrefused steps by unit, flavor before the step and check"
 foreach key [lsort [dict keys $reasons]] { puts $report "  $key: [dict get $reasons $key]" }
 puts $report "\nendpoints that refused most steps"
-foreach item [lrange [lsort -integer -decreasing -stride 2 -index 1 $endpoints] 0 39] {
-    puts $report "  $item"
+foreach {endpoint count} [lrange [lsort -integer -decreasing -stride 2 -index 1 $endpoints] 0 39] {
+    puts $report "  $endpoint: $count"
 }
 close $report
 puts [exec cat $::build/5_5_leakage.report.txt]
