@@ -336,19 +336,27 @@ R08 these were five hold buffers on the ingress paths. Once the surplus hold
 buffers are gone, it normally has nothing to do.
 
 The second recovers leakage. Every LVT and SLVT cell outside the registers
-and the clock tree is a candidate. Cells with more than 100 ps of setup
-slack go straight to RVT in batches of 512, and a batch that breaks a floor
-is split in halves. The rest move one flavour at a time (SLVT to LVT, LVT to
-RVT) in order of typical-corner leakage saved per ps of setup slack spent,
-which a trial swap measures at the cell's outputs. A swap stands if setup in
-the functional mode at SS stays at 5 ps or more and hold at FF at 5 ps or
-more. The 5 ps setup floor covers the difference between this extraction and
-sign-off's, at most 1.0 ps over the setup endpoints under 50 ps in R09 (the
-ingress capture paths). A swapped cell that then misses a slew or
-capacitance limit goes back, and the shift mode is checked at the end with
-``scan_en`` at 1. The stage writes what it swapped by flavour and unit, and
-the endpoints whose paths refused a swap, to
-``build/sfa/5_5_leakage.report.txt``.
+and the clock tree is a candidate, and the cells move one flavour step at a
+time, first SLVT to LVT, then LVT to RVT. Each step swaps every candidate at
+once and then mends the setup misses. For each endpoint under the floor, the
+swapped cell of its worst path that gives back the most ps per pW of
+typical-corner leakage is put back, until the endpoint reaches the floor
+again. Where no swapped cell lies on the path, a swapped neighbour is put
+back instead (a load of one of its nets, or the driver of another input of
+one of its cells, whose slower slew can set the slew at that cell's output).
+What stands is the set of swaps with the most leakage saved per ps of setup
+spent that the paths allow. Setup is read in the functional mode at SS and
+hold at FF. The 5 ps setup floor covers the difference between this
+extraction and sign-off's, at most 1.0 ps over the setup endpoints under
+50 ps in R09 (the ingress capture paths). Hold may fall by 0.5 ps in total,
+because a swapped cell's input pins load their drivers a little differently.
+A swapped cell that then misses a slew or capacitance limit goes back, and
+the shift mode is checked at the end with ``scan_en`` at 1 and the
+functional clocks, which is pessimistic for setup and exact for hold. The
+stage writes what it swapped by flavour and unit, and the endpoints whose
+paths refused a swap, to ``build/sfa/5_5_leakage.report.txt``. Synthesis is
+flat, so a cell is counted in the unit of the first register that it
+reaches.
 
 Checks
 ------

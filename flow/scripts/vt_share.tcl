@@ -90,7 +90,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set split 0.0
 dict for {part value} $parts { set split [expr {$split + $value}] }
-if {abs($split - $leakage) > 0.001 * $leakage} {
+# report_power prints three digits, so the total is good to about 0.5%.
+if {abs($split - $leakage) > 0.01 * $leakage} {
     puts [format "ERROR: leakage split %.4g W does not add up to the total %.4g W" $split $leakage]
     exit 1
 }
@@ -101,7 +102,7 @@ puts $out "cells           $total"
 puts $out [format "RVT             %d (%.1f%%)" [dict get $counts R] $rvt]
 puts $out [format "LVT             %d (%.1f%%)" [dict get $counts L] $lvt]
 puts $out [format "SLVT            %d (%.1f%%)" [dict get $counts SL] $slvt]
-puts $out [format "leakage TT      %.4g mW" [expr {$leakage * 1e3}]]
+puts $out [format "leakage TT      %.4g mW" [expr {$split * 1e3}]]
 foreach {part label} {macros "  macros      " R "  RVT cells   " L "  LVT cells   " SL "  SLVT cells  " other "  other cells "} {
     puts $out [format "%s  %.4g mW" $label [expr {[dict get $parts $part] * 1e3}]]
 }
