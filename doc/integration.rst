@@ -5,9 +5,9 @@ Flatworm-SFA is delivered to the terminal ASIC's top level as a hard block,
 ``sfa``, a die of 272.70 x 137.43 um with its long edges north and south. It
 takes snapshots from the channelizer on its west edge, and its report and
 ring pins face the acquisition controller, which abuts its east edge.
-The measured figures here are those of run R09, the first closed database,
-which passed sign-off. Leakage recovery has not been run on it yet, so every
-figure marked R09 will change with the final database.
+The measured figures here are those of run R10, the final database with
+leakage recovered, which passed sign-off. The pins and the clock tree are
+the same as in R09, the first closed database.
 
 Views
 -----
@@ -23,15 +23,15 @@ repository's scope, so the top level takes them from a build.
    * - file
      - content
      - corner
-     - size (R09)
+     - size (R10)
    * - ``sfa.gds``
      - layout, standard cells as instances, the macros as their kit views
      -
-     - 100.7 MB
+     - 100.5 MB
    * - ``sfa.v``
      - routed netlist without filler, tap and decap cells
      -
-     - 6.4 MB
+     - 6.3 MB
    * - ``sfa.lef``
      - abstract with the signal pins, the supply pins on M9 and obstructions
        on M1 to M8
@@ -40,27 +40,27 @@ repository's scope, so the top level takes them from a build.
    * - ``sfa_slow.lib``
      - timing model
      - SS, 0.63 V, 100 C
-     - 144.2 kB
+     - 144.3 kB
    * - ``sfa_fast.lib``
      - timing model
      - FF, 0.77 V, 0 C
-     - 143.8 kB
+     - 143.9 kB
    * - ``sfa.spef``
      - parasitics of the routed wires
      - all (the kit has one set of extraction rules)
-     - 85.5 MB
+     - 85.4 MB
    * - ``sfa.sdc``
      - the functional-mode constraints
      -
-     - 4.8 kB
+     - 71.3 kB
    * - ``sfa_model.sdc``
      - the copy that the timing models were written from
      -
-     - 4.8 kB
+     - 62.0 kB
    * - ``README``
      - the folder's contents and how the models were written
      -
-     - 1.0 kB
+     - 1.1 kB
 
 Each timing model is written in an OpenROAD session that has only its own
 corner loaded, because with both loaded the fast model takes the slow
@@ -68,7 +68,7 @@ clock-to-output and hides hold misses at the top level. The models are also
 written without the SDC's driving cell, so that their arcs do not contain the
 clock port's driver (about 27 ps at SS), which the top level adds with its
 own. ``make check-views`` reads every view back and checks that the fast
-model's clock-to-output is below the slow one's. It passed on R09's views.
+model's clock-to-output is below the slow one's. It passed on R10's views.
 
 ``sfa.sdc`` is the project's functional SDC as the timer reads it on the
 routed database, written out again. Its clocks are propagated, and every port
@@ -86,8 +86,9 @@ Pins
 Every signal pin is a 0.024 x 0.084 um shape on the die edge. The LEF gives
 their exact positions, in um from the block's lower left corner. The flow
 places the pins again after global placement and after scan stitching, next
-to the cells they serve, so the positions below are R09's and move whenever
-placement is redone. The LEF of the delivered database is the one to use.
+to the cells they serve, so the positions below are those of R09 and R10,
+which share their placement, and they move whenever placement is redone.
+The LEF of the delivered database is the one to use.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +98,7 @@ placement is redone. The LEF of the delivered database is the one to use.
      - pins
      - edge
      - layer
-     - position along the edge (R09)
+     - position along the edge (R10)
    * - snapshot ingress
      - ``snap_data[23:0]``, ``snap_sos``, ``snap_valid``, ``snap_ready``
      - 27
@@ -138,7 +139,7 @@ placement is redone. The LEF of the delivered database is the one to use.
 
 That makes 164 signal pins, 27 on the west edge, 100 on the east edge and 37
 on the south edge. The north edge has none, because the six macros stand
-against it. Inside, the block routes its signals on M2 to M7 (R09 has no
+against it. Inside, the block routes its signals on M2 to M7 (R10 has no
 signal wire on M1, M8 or M9). The abstract obstructs M1 to M8 over the whole
 outline, so the top level can cross the block only on M9, between the supply
 straps.
@@ -158,30 +159,31 @@ from a run without cell delays, so glitch power is left out.
 .. list-table::
    :header-rows: 1
 
-   * - figure (R09, TT, 0.7 V)
+   * - figure (R10, TT, 0.7 V)
      - value
    * - total on the workload
-     - 59.1 mW, about 84 mA per rail
+     - 58.7 mW, about 84 mA per rail
    * - SRAM macros
      - 31.9 mW, of which 12.0 mW is their assumed power
    * - combinational cells
-     - 11.8 mW
+     - 11.4 mW
    * - sequential cells
      - 10.1 mW
    * - clock network
      - 5.3 mW
    * - leakage, without activity
-     - 0.83 mW, of which 0.77 mW is the macros' Liberty leakage
+     - 0.783 mW, of which 0.773 mW is the macros' Liberty leakage and
+       9.1 uW the standard cells' (R09, before leakage recovery: 0.830 mW)
 
 Sign-off adds the assumed macro power, 2.5 mW for each 256x256 macro and
 1.0 mW for each 256x64 macro (12.0 mW for the four and the two), to what the
-macros' typical Liberty gives. The standard cells leak only 0.06 mW at TT,
-so the leakage recovery that follows R09 can move only that part of the
-0.83 mW.
+macros' typical Liberty gives. The standard cells leaked 57.1 uW at TT in
+R09 and leak 9.1 uW after leakage recovery, so nearly all of the block's
+leakage is now the macros'.
 
 Static IR drop was analysed with ideal supplies on the 13 M9 straps of each
-net and the 59.1 mW above. In R09 the worst drop is 1.32% of the supply
-(9.25 mV) on VDD, at the clock buffer beside CT0, and 1.07% (7.49 mV) on VSS,
+net and the 58.7 mW above. In R10 the worst drop is 1.32% of the supply
+(9.21 mV) on VDD, at the clock buffer beside CT0, and 1.07% (7.46 mV) on VSS,
 at the one beside CT1. The specification's limit is 3% per rail. Because it
 rests on the assumed macro power, this is an estimate. The drop in the top
 level's grid up to the block's straps adds to it, so the chip's budget must
@@ -196,48 +198,44 @@ block as the minimum and maximum clock tree path of each clock pin, for the
 rising edge. These values exclude the port driver and the 5% OCV derate. The
 minimum is set by the SRAM macros, which are clocked early on purpose
 (specification, Memories), so the mean register arrival is the figure to
-balance the block against. We measured it in an OpenROAD session on R09's
-``final.odb`` with the views' SPEF, as the midpoint of the early and late
-arrival at each register, as sign-off does. With the SDC's driver the session
-gives sign-off's figures exactly.
+balance the block against. Sign-off measures it as the midpoint of the early
+and late arrival at each register, with the SDC's BUFx4 driver on the clock
+port. Without the driver it is 27.0 ps less for ``core_clk`` at SS, 8.9 ps
+at FF, and 17.1 and 6.8 ps for ``ring_clk`` (measured on R09, whose clock
+tree R10 keeps).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (R09, ps)
+   * - figure (R10, ps)
      - core_clk, SS
      - core_clk, FF
      - ring_clk, SS
      - ring_clk, FF
    * - minimum clock tree path in the model
-     - 310.1
-     - 179.2
+     - 311.0
+     - 179.6
      - 120.0
      - 66.5
    * - maximum clock tree path in the model
-     - 441.1
-     - 248.4
-     - 162.2
-     - 89.9
-   * - mean register arrival from the clock pin
-     - 402.8
-     - 226.5
-     - 139.3
-     - 76.2
+     - 442.1
+     - 249.2
+     - 162.5
+     - 90.2
    * - mean register arrival with a BUFx4 driver (sign-off)
-     - 429.8
-     - 235.4
-     - 156.4
+     - 430.6
+     - 236.0
+     - 156.5
      - 83.0
    * - skew between registers
-     - 62.8
-     - 35.0
-     - 31.8
-     - 17.7
+     - 62.7
+     - 35.2
+     - 32.1
+     - 18.0
 
 The skew covers the 7,790 ``core_clk`` and 386 ``ring_clk`` registers. The
-131 ``core_clk`` registers on ports are within 22.0 ps of the mean at SS, and
-the 38 on ``ring_clk`` within 14.8 ps.
+131 ``core_clk`` registers on ports are within 22.5 ps of the mean at SS, and
+the 38 on ``ring_clk`` within 14.9 ps.
 
 Resets and power-up
 -------------------
@@ -303,7 +301,7 @@ block's registers see the edge together with those of the top level.
      - 578 ps each way on ``core_clk``
      - the channelizer drives from its FIFO read mux and takes
        ``snap_ready`` into its read enable. Inside, the ingress capture paths
-       have the least margin, 4.2 ps of setup at SS in R09
+       have 34.0 ps of setup at SS and 11.9 ps of hold at FF in R10
    * - ``rpt_*``
      - 400 ps each way on ``core_clk``
      - ``rpt_ready`` reaches the FIFO pop inside the block without a register

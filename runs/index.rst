@@ -115,6 +115,18 @@ the tap cells; area is the standard-cell area.
      - 52,382
      - 7,630
 
+   * - R10
+     - ``59b3c13``
+     - surplus hold buffers removed, leakage recovery, sign-off with
+       ``--record``
+     - +5.0
+     - 0
+     - +2.8 ps at FF
+     - 0
+     - 0
+     - 52,139
+     - 7,612
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -127,3 +139,6 @@ Records:
 * R08: port branches on measured taps, the first clean rebuild of main
   (r08_port_branches).
 * R09: the Vt stage and the first ``SIGNOFF PASS`` (r09_signoff_pass).
+* R10: surplus hold buffers removed on the routed database and leakage
+  recovered, with the leakage record of the first closed and the final
+  database (r10_leakage_recovery).

@@ -13,43 +13,57 @@ OpenROAD-flow-scripts and our own Tcl stages.
 
 ## Targets
 
-The physical figures come from run R09 in `runs/`: the RTL of commit
-`59b3c13` (frozen) through the flow of commit `73148b6`, built by
-`make signoff` in a clean checkout, and the sign-off run that it made
-(`runs/signoff.csv` holds the recorded figures). Timing figures are
-sign-off's, on extracted parasitics with 5% OCV, and paths that touch the
-SRAM macros are estimates because the macros have a typical view only.
+The physical figures come from run R10 in `runs/`: the RTL of commit
+`59b3c13` (frozen) through the flow of commit `9692515`, the routed
+database with the surplus hold buffers removed and leakage recovered, and
+its sign-off run (`runs/signoff.csv` holds the recorded figures). Run R11
+rebuilt the same database from an empty build folder with `make signoff`.
+Timing figures are sign-off's, on extracted parasitics with 5% OCV, and
+paths that touch the SRAM macros are estimates because the macros have a
+typical view only.
 
-| target | specification | measured (R09) | status |
+| target | specification | measured (R10) | status |
 |---|---|---|---|
 | throughput | one snapshot per 1,024 cycles | 1,024 cycles (`FIGURE snapshot_cycles`, workload run) | met |
 | bit-exact with the model | every beam, every report | 12 bench runs pass on the RTL and on the routed netlist | met |
-| setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | +4.2 ps in func mode, +371.1 ps in shift mode, TNS 0 | met |
-| hold at SS and FF | met with 8 ps uncertainty | +2.0 ps at FF, +22.1 ps at SS, both modes | met |
-| port registers | within 5% of the period of the mean clock arrival | 22.0 ps from the mean at SS (limit 44.45 ps) | met |
-| placed cells | about 50,000 | 52,382 without taps and fill, `N_HYP` = 1 | met |
+| setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | +5.0 ps in func mode (R09: +4.2) in func mode, +364.6 ps in shift mode, TNS 0 | met |
+| hold at SS and FF | met with 8 ps uncertainty | +2.8 ps at FF, +20.4 ps at SS, both modes | met |
+| port registers | within 5% of the period of the mean clock arrival | 22.5 ps from the mean at SS (limit 44.45 ps) | met |
+| placed cells | about 50,000 | 52,139 without taps and fill, `N_HYP` = 1 | met |
 | utilization at start | 54% | 54.02% at floorplan | met |
-| outline | 2:1, from 54% at RTL freeze | core 270.54 x 135.27 um, die 272.70 x 137.43 um | fixed |
-| SLVT share | at most 28% of cells | 10.7% | met |
-| RVT share | at least 35% of cells | 86.0% | met |
-| leakage, TT | recorded | 0.83 mW | recorded |
-| static IR drop | within 3% per rail | 1.32% (9.2 mV), fed at the M9 supply pins, 59.1 mW on the workload; an estimate, with the macros at their assumed power | met |
+| outline | 2:1, from 54% at RTL freeze | core 270.54 x 135.27 um, die 272.70 x 137.43 um (37,477 um2) | fixed |
+| SLVT share | at most 28% of cells | 0.4% (first closed database, R09: 10.7%) | met |
+| RVT share | at least 35% of cells | 96.4% (R09: 86.0%) | met |
+| Vt shares, first closed database | recorded | R09 (flow `73148b6`): 86.0% RVT, 3.4% LVT, 10.7% SLVT of 52,345 cells | recorded |
+| leakage at TT, first closed database | recorded | R09: 0.830 mW, of which macros 0.773, RVT cells 0.006, LVT 0.002, SLVT 0.049 | recorded |
+| Vt shares, final database | recorded | R10 (flow `9692515`): 96.4% RVT, 3.2% LVT, 0.4% SLVT of 52,102 cells | recorded |
+| leakage at TT, final database | recorded | R10: 0.783 mW, of which macros 0.773, RVT cells 0.006, LVT 0.001, SLVT 0.002 | recorded |
+| static IR drop | within 3% per rail | 1.32% (9.2 mV), fed at the M9 supply pins, 58.7 mW on the workload; an estimate, with the macros at their assumed power | met |
 | routing | no overflow, no marker | overflow 0, 0 router markers, 0 DRC violations | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | every mutant caught | no survivor in the recorded draw | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS sfa: 29 passed` | met |
+| sign-off | `SIGNOFF PASS` | R10: 28 of 29 checks pass; `faults` failed on the Vt report and passes since (5 of 5); release run R11 open | open |
 
 ## Status
 
-The block is **signed off** in run R09: `signoff run signoff/sfa.toml`
-gave `SIGNOFF PASS` on the routed database, in both modes at SS, TT and FF,
-and the project's own checks passed (floorplan, Vt shares, scan shift
-through all 16 chains of the final netlist, four-state reset simulation,
-hand-off views). `signoff/pending` is empty. The stages up to the repair on
-the routed database were built for R08 by `make signoff` from a clean
-checkout of commit `f8fffc2`; R09 ran `make signoff` again in that checkout
-after the Vt stage was added, and the earlier stages were up to date by the
-content of their inputs.
+The first closed database, R09, is signed off (`SIGNOFF PASS`, flow
+`73148b6`). The final database, R10, has its surplus hold buffers removed
+and its leakage recovered. Its sign-off run passed every check except
+`faults`: the Vt report's new leakage split allowed 0.1% against
+`report_power`'s three-digit total and stopped early on the planted SLVT
+fault. With 1% allowed (commit `0bc7683`), `signoff run --only faults`
+passes 5 of 5. The release run R11 (`make signoff` from a clean checkout,
+with `--release`) is open. `signoff/pending` is empty.
+
+The repair on the routed database now removes the hold buffers that the
+routed wires do not need (244 of 1,488), which took the worst ingress
+capture path from +5.2 to +33.7 ps of setup at SS on the flow's extraction,
+with 12.1 ps of hold left at FF. The leakage stage then swapped 6,946 of
+7,261 LVT and SLVT cells toward RVT and cut the standard cells' leakage at
+TT from 57.1 to 9.1 uW. The total hardly moves, because the six macros' own
+leakage (0.773 mW) is most of it. What refused a swap were setup paths at
+the 5 ps floor, most of them in the correlator's metric and the FFTs'
+twiddle and butterfly stages (`runs/r10_leakage_recovery.rst`).
 
 The RTL is frozen at commit `59b3c13`; a later RTL change needs a reason
 from a report, a review or a failing test. The outline that 54% utilization
@@ -58,24 +72,33 @@ die of 272.70 x 137.43 um (37,477 um2). The cells after the scan swap, the
 tap cells and the macros take 19,768.6 um2, which divided by 0.54 and laid
 out at 2:1 on whole rows gives that core (specification, Floorplan).
 
-R09's database is the first fully closed one. Its Vt shares are 86.0% RVT,
-3.4% LVT and 10.7% SLVT, with 0.83 mW of leakage at TT. These are already
-inside the specification's limits.
-
 Open:
 
-* Leakage recovery (swapping cells toward RVT by slack after closure) has
-  not been run, so the final database is the first closed one.
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
-  889 ps; the block is built with `N_HYP` = 1.
-* Setup at SS has 4.2 ps of slack, on the ingress capture paths, whose hold
-  buffers take about 170 ps of the 311 ps that the ingress budget leaves
-  inside the block.
+  889 ps; the block is built with `N_HYP` = 1, so only the zero-frequency
+  hypothesis is searched (integration notes, Known limits).
 
 Deviations: at power-up the core reset must be released at least 5 ring
 cycles after the ring reset (design review SR-3), and the power grid has
 sparse M7 straps, which the floorplan notes explain, although the
 specification keeps M7 for signals.
+
+## Hand-off views
+
+`make views` builds every view from the final database into
+`build/sfa/views`, and `make check-views` reads them back. None of them is
+committed, because the project keeps no netlists, GDS or SPEF in the
+repository. The integration notes give their corners, sizes and use.
+
+| view | file | built by |
+|---|---|---|
+| layout | `sfa.gds` | `make views` (from `make backend`) |
+| abstract | `sfa.lef` | `make views` |
+| timing model, SS | `sfa_slow.lib` | `make views`, in a session of its own |
+| timing model, FF | `sfa_fast.lib` | `make views`, in a session of its own |
+| netlist | `sfa.v` | `make views` |
+| parasitics | `sfa.spef` | `make views` |
+| constraints | `sfa.sdc` (self-contained) and `sfa_model.sdc` | `make views` |
 
 ## Building and testing
 
@@ -88,7 +111,7 @@ It checks the committed test cases against the reference model, runs
 design through synthesis and global placement with the early sign-off check
 and the floorplan check. `make flow` runs the physical flow through detailed
 placement, `make backend` continues through the clock tree, routing, the
-repair and the Vt stage on the routed database to the GDS, `make views` writes the hand-off
+repair, the Vt stage and the leakage recovery on the routed database to the GDS, `make views` writes the hand-off
 views, and `make signoff` rebuilds everything and runs the sign-off tool
 and the project's own checks. `make report` and `make image` give a stage's
 timing and picture. Sign-off's `faults` check plants one deliberate fault of
