@@ -16,8 +16,9 @@ OpenROAD-flow-scripts and our own Tcl stages.
 The physical figures come from run R10 in `runs/`: the RTL of commit
 `59b3c13` (frozen) through the flow of commit `9692515`, the routed
 database with the surplus hold buffers removed and leakage recovered, and
-its sign-off run (`runs/signoff.csv` holds the recorded figures). Run R11
-rebuilt the same database from an empty build folder with `make signoff`.
+its sign-off run (`runs/signoff.csv` holds the recorded figures). Run R11,
+`make signoff` from a clean checkout and an empty build folder, is to
+rebuild the same database and sign it off for release.
 Timing figures are sign-off's, on extracted parasitics with 5% OCV, and
 paths that touch the SRAM macros are estimates because the macros have a
 typical view only.
@@ -26,7 +27,7 @@ typical view only.
 |---|---|---|---|
 | throughput | one snapshot per 1,024 cycles | 1,024 cycles (`FIGURE snapshot_cycles`, workload run) | met |
 | bit-exact with the model | every beam, every report | 12 bench runs pass on the RTL and on the routed netlist | met |
-| setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | +5.0 ps in func mode (R09: +4.2) in func mode, +364.6 ps in shift mode, TNS 0 | met |
+| setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | +5.0 ps in func mode (R09: +4.2), +364.6 ps in shift mode, TNS 0 | met |
 | hold at SS and FF | met with 8 ps uncertainty | +2.8 ps at FF, +20.4 ps at SS, both modes | met |
 | port registers | within 5% of the period of the mean clock arrival | 22.5 ps from the mean at SS (limit 44.45 ps) | met |
 | placed cells | about 50,000 | 52,139 without taps and fill, `N_HYP` = 1 | met |
