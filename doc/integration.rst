@@ -172,8 +172,8 @@ from a run without cell delays, so glitch power is left out.
    * - clock network
      - 5.3 mW
    * - leakage, without activity
-     - 0.783 mW, of which 0.773 mW is the macros' Liberty leakage and
-       9.1 uW the standard cells' (R09, before leakage recovery: 0.830 mW)
+     - 0.7825 mW, of which 0.7734 mW is the macros' Liberty leakage and
+       9.1 uW the standard cells' (R09, before leakage recovery: 0.8305 mW)
 
 Sign-off adds the assumed macro power, 2.5 mW for each 256x256 macro and
 1.0 mW for each 256x64 macro (12.0 mW for the four and the two), to what the

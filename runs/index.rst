@@ -127,6 +127,18 @@ the tap cells; area is the standard-cell area.
      - 52,139
      - 7,612
 
+   * - R11
+     - ``59b3c13``
+     - ``make signoff`` from a clean checkout, release sign-off
+       (``SIGNOFF PASS``)
+     - +5.0
+     - 0
+     - +2.8 ps at FF
+     - 0
+     - 0
+     - 52,139
+     - 7,612
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -142,3 +154,4 @@ Records:
 * R10: surplus hold buffers removed on the routed database and leakage
   recovered, with the leakage record of the first closed and the final
   database (r10_leakage_recovery).
+* R11: the release sign-off from a clean checkout (r11_release).

@@ -147,7 +147,7 @@ full list is in ``build/sfa/5_5_leakage.report.txt``.
      - 44,992 (86.0%)
      - 1,768 (3.4%)
      - 5,585 (10.7%)
-     - 0.830 mW
+     - 0.8305 mW
      - 0.773 mW
      - 5.5 uW
      - 2.2 uW
@@ -156,7 +156,7 @@ full list is in ``build/sfa/5_5_leakage.report.txt``.
      - 50,224 (96.4%)
      - 1,679 (3.2%)
      - 199 (0.4%)
-     - 0.783 mW
+     - 0.7825 mW
      - 0.773 mW
      - 6.1 uW
      - 1.5 uW
@@ -174,8 +174,8 @@ Sign-off
 ``report_power``'s total allowed 0.1%, and on the planted SLVT database the
 split was 0.3% above the three-digit total, so the report stopped before its
 SLVT check. The tolerance is now 1% (commit ``0bc7683``), and
-``signoff run --only faults`` then passed 5 of 5. Run R11 is the full
-release sign-off.
+``signoff run --only faults`` then passed 5 of 5. Run R11, the release
+sign-off of the same database from a clean checkout, passed every check.
 
 .. list-table::
    :header-rows: 1

@@ -17,8 +17,8 @@ The physical figures come from run R10 in `runs/`: the RTL of commit
 `59b3c13` (frozen) through the flow of commit `9692515`, the routed
 database with the surplus hold buffers removed and leakage recovered, and
 its sign-off run (`runs/signoff.csv` holds the recorded figures). Run R11,
-`make signoff` from a clean checkout and an empty build folder, is to
-rebuild the same database and sign it off for release.
+`make signoff` from a clean checkout and an empty build folder, rebuilt the
+same database byte for byte and signed it off for release.
 Timing figures are sign-off's, on extracted parasitics with 5% OCV, and
 paths that touch the SRAM macros are estimates because the macros have a
 typical view only.
@@ -36,25 +36,28 @@ typical view only.
 | SLVT share | at most 28% of cells | 0.4% (first closed database, R09: 10.7%) | met |
 | RVT share | at least 35% of cells | 96.4% (R09: 86.0%) | met |
 | Vt shares, first closed database | recorded | R09 (flow `73148b6`): 86.0% RVT, 3.4% LVT, 10.7% SLVT of 52,345 cells | recorded |
-| leakage at TT, first closed database | recorded | R09: 0.830 mW, of which macros 0.773, RVT cells 0.006, LVT 0.002, SLVT 0.049 | recorded |
+| leakage at TT, first closed database | recorded | R09: 0.8305 mW, of which macros 0.7734, RVT cells 0.0055, LVT 0.0022, SLVT 0.0494 | recorded |
 | Vt shares, final database | recorded | R10 (flow `9692515`): 96.4% RVT, 3.2% LVT, 0.4% SLVT of 52,102 cells | recorded |
-| leakage at TT, final database | recorded | R10: 0.783 mW, of which macros 0.773, RVT cells 0.006, LVT 0.001, SLVT 0.002 | recorded |
+| leakage at TT, final database | recorded | R10: 0.7825 mW, of which macros 0.7734, RVT cells 0.0061, LVT 0.0015, SLVT 0.0016 | recorded |
 | static IR drop | within 3% per rail | 1.32% (9.2 mV), fed at the M9 supply pins, 58.7 mW on the workload; an estimate, with the macros at their assumed power | met |
 | routing | no overflow, no marker | overflow 0, 0 router markers, 0 DRC violations | met |
 | coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants | every mutant caught | no survivor in the recorded draw | met |
-| sign-off | `SIGNOFF PASS` | R10: 28 of 29 checks pass; `faults` failed on the Vt report and passes since (5 of 5); release run R11 open | open |
+| sign-off | `SIGNOFF PASS` | R11: `SIGNOFF PASS sfa: 30 passed` with `--release`, and 7 of 7 own checks | met |
 
 ## Status
 
-The first closed database, R09, is signed off (`SIGNOFF PASS`, flow
-`73148b6`). The final database, R10, has its surplus hold buffers removed
-and its leakage recovered. Its sign-off run passed every check except
-`faults`: the Vt report's new leakage split allowed 0.1% against
-`report_power`'s three-digit total and stopped early on the planted SLVT
-fault. With 1% allowed (commit `0bc7683`), `signoff run --only faults`
-passes 5 of 5. The release run R11 (`make signoff` from a clean checkout,
-with `--release`) is open. `signoff/pending` is empty.
+The block is **signed off for release** with leakage recovered. Run R11
+ran `make signoff` in a fresh clone with an empty build folder (2 h 8 min,
+24.2 GB peak in one process): `signoff run signoff/sfa.toml --release`
+gave `SIGNOFF PASS sfa: 30 passed`, in both modes at SS, TT and FF, with the
+project's own faults planted and caught and the record check against
+`runs/signoff.csv` passed, and the project's own checks passed (floorplan,
+Vt shares, scan shift through all 16 chains, four-state reset simulation,
+hand-off views with the delivered SDC read alone). `signoff/pending` is
+empty. R11 started at commit `cd3f0d2` and took in `9692515` and `0bc7683`
+on the way, each before the first step that reads what it changes
+(`runs/r11_release.rst`).
 
 The repair on the routed database now removes the hold buffers that the
 routed wires do not need (244 of 1,488), which took the worst ingress
