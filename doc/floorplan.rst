@@ -403,6 +403,16 @@ chain 0 moved to chain 1, the routing layers raised to M9, a constraint on a
 missing port, an output without its delay, H1 moved onto H2, and a cell's VDD
 pin left open.
 
+Sign-off's ``faults`` check plants one of these faults for each check that
+``make signoff`` runs after the sign-off tool (``[[fault]]`` in
+``signoff/sfa.toml``): ``snap_data[0]`` on the south edge for the floorplan
+check, a database swapped to SLVT for the Vt report, a broken scan chain, a
+flop without its reset for the four-state simulation, and, for the views, a
+fast model that is the slow one and a delivered SDC that sources the
+sign-off tool. Each is planted in sign-off's copy of the build, and the
+check must fail on it and pass without it. The scan fault is planted only
+with ``--release``, because the clean scan run takes about three minutes.
+
 Running the flow
 ----------------
 
