@@ -77,8 +77,13 @@ clock arrival, so the budgets count from that arrival at either corner. The
 file sources nothing. ``make check-views`` reads it in a fresh OpenSTA session
 that has only ``sfa.v``, ``sfa.spef`` and the kit's Liberty, and fails on any
 warning, on a port without both of its delays and on an unconstrained
-endpoint. The shift-mode constraints are not among the views. Paths that
-touch the SRAM macros rest on their typical-only Liberty and are estimates.
+endpoint. Read in an OpenSTA session with only the FF Liberty, ``sfa.v``,
+``sfa.spef`` and ``sfa.sdc`` give sign-off's hold figure at FF (+2.79 ps at
+the scan input of ``u_history.win_index[8]`` in R10). With the SS and FF
+Liberty loaded as two corners of one session, the same files read 0.88 ps
+there, so each corner should be timed in a session of its own. The
+shift-mode constraints are not among the views. Paths that touch the SRAM
+macros rest on their typical-only Liberty and are estimates.
 
 Pins
 ----
