@@ -344,8 +344,8 @@ typical-corner leakage is put back, until the endpoint reaches the floor
 again. Where no swapped cell lies on the path, a swapped neighbour is put
 back instead (a load of one of its nets, or the driver of another input of
 one of its cells, whose slower slew can set the slew at that cell's output).
-What stands is the set of swaps with the most leakage saved per ps of setup
-spent that the paths allow. Setup is read in the functional mode at SS and
+The swaps that stand are thus chosen greedily, path by path, by leakage
+saved per ps of setup spent. Setup is read in the functional mode at SS and
 hold at FF. The 5 ps setup floor covers the difference between this
 extraction and sign-off's, at most 1.0 ps over the setup endpoints under
 50 ps in R09 (the ingress capture paths). Hold may fall by 0.5 ps in total,
