@@ -267,3 +267,83 @@ survive again:
        without the enable cleared or a restart request changes no state that
        the ports can see.
 
+Formal proof of the ``synced`` survivor
+---------------------------------------
+
+A draw of the mutant check on the frozen RTL left the first of these again, as
+survivor 102. It inverts ``!in_snapshot`` in the branch of ``sfa_ingress`` that
+sets ``synced``, which then reads ``if (in_snapshot && elem_take)``. The
+register is read only by the second term of ``framing_error``, and only while
+``in_snapshot`` is low. We checked every way in which the two versions could
+leave a snapshot with different values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - RTL
+     - mutant
+   * - element 0 taken
+     - ``synced`` set
+     - ``synced`` kept (cleared if ``enable`` is low, which the row feed
+       never allows, since a take between snapshots needs ``enable``)
+   * - elements 1 to 255 taken
+     - ``synced`` stays set
+     - ``synced`` set by every take
+   * - only element 0 taken, or zeros offered after an early flag
+     - the snapshot stays open until its last take, so ``synced`` is not read
+     - the same
+   * - ``scan_en`` high during a snapshot
+     - ``position`` counts without takes, but ``take_last`` still needs a take
+     - the same, and that take sets ``synced``
+   * - ``enable`` cleared or set during a snapshot
+     - no effect on ``synced``
+     - no effect on ``synced``
+   * - ``enable`` low between snapshots
+     - ``synced`` cleared
+     - ``synced`` cleared
+   * - core reset at any point
+     - ``synced`` and ``in_snapshot`` cleared
+     - the same
+
+A snapshot ends only at a take, so both versions hold ``synced`` high when
+``in_snapshot`` falls. After every reset, ``synced`` is therefore high in the
+RTL while ``in_snapshot`` is high, and the two versions agree whenever it is
+low. The mutant changes no output of ``u_ingress``, so the ports of ``sfa``
+cannot show it and no bench run can catch it.
+
+The formal check proves this on the RTL. The miter ``sfa_ingress_miter`` drives
+``sfa_ingress`` and a mutated copy from the same inputs, including ``rst``,
+``ready_rst``, ``scan_en`` and ``elem_take``, which are free in every step.
+It asserts that the five outputs are equal in every step. The mutated copy is
+written into ``build/formal`` from ``rtl/sfa_ingress.sv`` by ``sed`` at every
+run, and the run fails unless the condition is the only line that differs
+apart from the module name. Every register starts at zero, which is the reset
+state, so the data registers without a reset also start equal in both copies.
+The clock is a register that toggles in every solver step, and the kit's clock
+gate is replaced by a model of its function (a latch open while the clock is
+low), because Yosys cannot read the kit's own model. SBY runs ABC's ``scorr`` and then ``pdr``, which gives an
+unbounded proof. Note that k-induction on the outputs alone does not close,
+because the copies can differ in states that no reset reaches. A result other
+than a proof, or a run longer than 240 s, fails the check.
+
+To show that the miter can fail, ``make check-formal-fault`` plants a second
+mutant that inverts ``elem_take`` in the same condition
+(``if (!in_snapshot && !elem_take)``). It sets ``synced`` between snapshots in
+any cycle without a take, so after a reset an unflagged element at the head
+while ``enable`` is high raises ``framing_error``, which the RTL does only once
+a snapshot has been taken since the engine was enabled. The target passes only
+if SBY fails with a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - mutant
+     - result
+   * - ``make check-formal``
+     - survivor 102, ``if (in_snapshot && elem_take)``
+     - proved, 10 to 13 s
+   * - ``make check-formal-fault``
+     - ``if (!in_snapshot && !elem_take)``
+     - counterexample at step 13 (half a clock period per step), about 1 s
