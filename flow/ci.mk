@@ -1,10 +1,11 @@
 # Continuous integration: the model and its cases, the bench with mutants,
-# then the flow through global placement with the early sign-off check and the
-# floorplan check. CI runs this through .ci/run.
+# the formal proof of the ingress survivor, then the flow through global
+# placement with the early sign-off check and the floorplan check, for
+# each grade. CI runs this through .ci/run.
 
-CI_STEPS := ci-model ci-signoff ci-flow
+CI_STEPS := ci-model ci-signoff ci-formal ci-flow ci-grade
 
-.PHONY: ci ci-model ci-signoff
+.PHONY: ci ci-model ci-signoff ci-formal ci-grade
 
 ci:
 	@passed=0; failed=0; \
@@ -19,5 +20,14 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
+ci-formal: check-formal check-formal-fault
+
 ci-signoff:
 	signoff run signoff/sfa.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/sfa.ci
+
+# The 1.25 GHz grade's design description and constraints, its placement
+# with the early check, and its pins against sfa's
+ci-grade:
+	signoff run signoff/sfa_1g25.toml --only lock,design -j $(NUM_CORES) --out build/signoff/sfa_1g25.ci
+	$(MAKE) --no-print-directory ci-flow GRADE=sfa_1g25
+	$(MAKE) --no-print-directory check-pins GRADE=sfa_1g25 PINS_STAGE=3_2_scan_stitch

@@ -14,6 +14,17 @@ export SDC_FILE      = $(SFA_ROOT)/flow/constraints/sfa_func.sdc
 export SFA_SDC_FUNC  = $(SFA_ROOT)/flow/constraints/sfa_func.sdc
 export SFA_SDC_SHIFT = $(SFA_ROOT)/flow/constraints/sfa_shift.sdc
 
+# The 1.25 GHz grade has its own constraints, and takes sfa's outline,
+# macros and pins from a file written from sfa's final database. Synthesis
+# keeps sfa's settings, so both grades start from the same netlist.
+ifeq ($(SFA_GRADE),sfa_1g25)
+export SDC_FILE      = $(SFA_ROOT)/flow/constraints/sfa_1g25_func.sdc
+export SFA_SDC_FUNC  = $(SFA_ROOT)/flow/constraints/sfa_1g25_func.sdc
+export SFA_SDC_SHIFT = $(SFA_ROOT)/flow/constraints/sfa_1g25_shift.sdc
+export SFA_PIN_FILE  = $(SFA_ROOT)/flow/sfa.pins
+export SFA_SCAN_EN_CYCLES = 6
+endif
+
 # Macros
 export SFA_MACROS     = fakeram_256x64 fakeram7_256x256
 export ADDITIONAL_LEFS = $(foreach m,$(SFA_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)

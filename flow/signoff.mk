@@ -4,7 +4,7 @@
 VT_STAGE ?= final
 # The views are written first, because sign-off's faults check reads them.
 SIGNOFF_CHECKS := views-write signoff-run check-floorplan-final vt-share check-scan check-xprop \
-	check-views
+	check-views check-formal $(if $(GRADE_SUFFIX),check-pins)
 
 .PHONY: signoff signoff-run check-floorplan-final vt-share
 
@@ -18,7 +18,7 @@ signoff: backend
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/sfa.toml --release -j $(NUM_CORES) --out build/signoff/sfa
+	signoff run signoff/$(GRADE).toml --release -j $(NUM_CORES) --out build/signoff/$(GRADE)
 
 check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_2_scan_stitch

@@ -59,6 +59,19 @@ proc read_constraints {{mode func} {scan_en_free 0}} {
             fail "$path does not read cleanly: $line"
         }
     }
+    if {$scan_en_free} { relax_scan_enable }
+}
+
+# The scan enable switches only in the shift mode, which sign-off times at
+# 5 ns. With the enable left free at 800 ps its tree to about 8,200 flops
+# missed by up to 490 ps and took the repair's effort, so where the grade
+# sets SFA_SCAN_EN_CYCLES the flow gives its paths that many core_clk
+# cycles for setup and keeps their hold check at the same edge.
+proc relax_scan_enable {} {
+    if {![info exists ::env(SFA_SCAN_EN_CYCLES)]} return
+    set cycles $::env(SFA_SCAN_EN_CYCLES)
+    set_multicycle_path -setup $cycles -from [get_ports scan_en]
+    set_multicycle_path -hold [expr {$cycles - 1}] -from [get_ports scan_en]
 }
 
 # Follow a net back through buffers and inverters to the pin or port that

@@ -32,6 +32,7 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $::env(SFA_ECO_SLEW_MARGIN) -cap_margin $::env(SFA_ECO_SLEW_MARGIN)
 unset_case_analysis [get_ports scan_en]
+relax_scan_enable
 repair_timing -hold -hold_margin $::env(SFA_ECO_HOLD_MARGIN)
 
 # Surplus hold buffers

@@ -100,6 +100,18 @@ switch -- $fault {
             }
         }
     }
+    moved-pin {
+        # rpt_valid one M4 track (144 nm) north of sfa's place
+        set bterm [[block] findBTerm rpt_valid]
+        set bpin [lindex [$bterm getBPins] 0]
+        set box [lindex [$bpin getBoxes] 0]
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x0 [expr {$y0 + 144}] $x1 [expr {$y1 + 144}]
+        $bpin setPlacementStatus FIRM
+    }
     default {
         fail "unknown fault $fault"
     }

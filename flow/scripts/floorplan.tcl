@@ -64,7 +64,13 @@ proc make_outline {width height} {
 set taps 0
 set width 0
 set height 0
-for {set round 1} {$round <= 6} {incr round} {
+if {[pin_file] ne ""} {
+    set outline [pin_file_outline]
+    lassign [dict get $outline core] x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+}
+for {set round 1} {[pin_file] eq "" && $round <= 6} {incr round} {
     set total [expr {$swapped_area + $macro_area + $taps * $tap_area}]
     set core [expr {$total / $utilization}]
     set new_height [snap [expr {sqrt($core * $aspect)}] $row_height]
@@ -88,8 +94,24 @@ for {set round 1} {$round <= 6} {incr round} {
     }
 }
 
-make_outline $width $height
-place_sfa_macros
+if {[pin_file] eq ""} {
+    make_outline $width $height
+    place_sfa_macros
+} else {
+    # sfa's outline and macro places; the taps are counted for the figures only
+    initialize_floorplan -site $::env(PLACE_SITE) -die_area [dict get $outline die] \
+        -core_area [dict get $outline core]
+    source $::env(MAKE_TRACKS)
+    place_file_macros
+    tapcell -distance $::env(SFA_TAP_DISTANCE) -tapcell_master [tap_master] -endcap_master [tap_master] \
+        -halo_width_x $::env(SFA_MACRO_HALO) -halo_width_y $::env(SFA_MACRO_HALO)
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq [tap_master]} {
+            incr taps
+            odb::dbInst_destroy $inst
+        }
+    }
+}
 check_sfa_macros
 add_halo_blockages
 add_channel_blockages

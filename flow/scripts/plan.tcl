@@ -236,6 +236,10 @@ proc pin_sides {} {
 }
 
 proc place_sfa_pins {} {
+    if {[pin_file] ne ""} {
+        place_file_pins
+        return
+    }
     set die [[block] getDieArea]
     set die_height [microns [$die dy]]
     set die_width [microns [$die dx]]
@@ -254,4 +258,83 @@ proc place_sfa_pins {} {
         set_io_pin_constraint -pin_names $names -region [dict get $regions $side]
     }
     place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
+}
+
+# The 1.25 GHz grade takes sfa's outline, macros and pins from a file
+# written from sfa's final database, and never places pins of its own.
+proc pin_file {} {
+    return [expr {[info exists ::env(SFA_PIN_FILE)] ? $::env(SFA_PIN_FILE) : ""}]
+}
+
+proc pin_file_entries {} {
+    set path [pin_file]
+    if {![file exists $path]} { fail "pin file $path does not exist" }
+    set handle [open $path]
+    set entries {}
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        lappend entries $line
+    }
+    close $handle
+    set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    if {[lindex [lsearch -inline $entries {units *}] 1] != $units} {
+        fail "$path is not in units of 1/$units um"
+    }
+    return $entries
+}
+
+# Die and core boxes in um, for initialize_floorplan
+proc pin_file_outline {} {
+    set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set outline {}
+    foreach entry [pin_file_entries] {
+        if {[lindex $entry 0] in {die core}} {
+            dict set outline [lindex $entry 0] [lmap value [lrange $entry 1 4] {expr {double($value) / $units}}]
+        }
+    }
+    if {[dict size $outline] != 2} { fail "[pin_file] lacks the die or the core" }
+    return $outline
+}
+
+proc place_file_macros {} {
+    set placed 0
+    foreach entry [pin_file_entries] {
+        if {[lindex $entry 0] ne "macro"} continue
+        lassign $entry - name master x y orient
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            fail "no macro $name of $master for the pin file's place"
+        }
+        $inst setPlacementStatus NONE
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr placed
+    }
+    if {$placed != [llength [macros]]} {
+        fail "the pin file places $placed of [llength [macros]] macros"
+    }
+}
+
+# Signal pins only: the supply pins are the grid's straps, which the grid
+# script draws in the same outline.
+proc place_file_pins {} {
+    set placed 0
+    foreach entry [pin_file_entries] {
+        if {[lindex $entry 0] ne "pin" || [lindex $entry 3] in {POWER GROUND}} continue
+        lassign $entry - name - - layer x0 y0 x1 y1
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL"} { fail "the pin file names $name, which the design lacks" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus FIRM
+        incr placed
+    }
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            fail "the pin file does not place [$bterm getName]"
+        }
+    }
+    puts "placed $placed pins from [pin_file]"
 }
