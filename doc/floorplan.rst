@@ -413,6 +413,59 @@ sign-off tool. Each is planted in sign-off's copy of the build, and the
 check must fail on it and pass without it. The scan fault is planted only
 with ``--release``, because the clean scan run takes about three minutes.
 
+The 1.25 GHz grade
+------------------
+
+The grade ``sfa_1g25`` is built by the same flow with ``GRADE=sfa_1g25``,
+into ``build/sfa_1g25`` and ``build/flow_1g25``. It must drop into sfa's
+place in the chip, so it takes sfa's outline, macro places and pins as they
+are. ``make pin-file`` writes ``flow/sfa.pins`` from sfa's final database:
+the die and core boxes, every pin shape with its layer (the M9 supply straps
+included) and each macro's lower-left corner and orientation. The grade's
+floorplan reads the outline and the macros from it instead of sizing the
+core, and its pins are placed from the file, fixed, at every step where sfa
+places pins again. The grid script then draws the same straps in the same
+outline. ``make check-pins GRADE=sfa_1g25`` compares a database of the grade
+with the file and fails on any difference, and sign-off's ``faults`` check
+plants one pin moved by one M4 track to show that it does.
+
+Synthesis keeps sfa's settings, so both grades start from the same netlist.
+The grade differs from sfa in these settings, all in ``flow/config.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - grade
+     - reason
+   * - constraints
+     - ``sfa_1g25_func.sdc`` and ``sfa_1g25_shift.sdc``
+     - 800 ps, with the budgets and crossing bound scaled
+   * - ``SFA_SCAN_EN_CYCLES``
+     - 6
+     - with ``scan_en`` free, its tree missed 800 ps by up to 494 ps and held
+       the placement repair at -24.5 ps (run R12)
+   * - placement don't-use list
+     - LVT and SLVT flops added
+     - the repair took 34 launch registers to SLVT, which the clock tree
+       stage returns to RVT
+   * - ``SFA_MACRO_TAP_LOAD_WEIGHT``
+     - 2
+     - a macro hung on a deep tap delayed that tap's subtree by about 60 ps
+
+The scan enable switches only in the shift mode, which sign-off times at
+5 ns with no exception. With the enable left free, the flow therefore gives
+its paths six core_clk cycles for setup and keeps their hold check at the
+same edge. The functional mode holds the enable at 0 as before.
+
+When a macro is hung on the tree, the wire from its tap to the buffer beside
+its clock pin is 65 to 150 um long. On a tap in the upper levels that costs
+little, but in the grade's first tree history bank H1 took a level-three
+tap, whose subtree of about 600 column FFT registers then arrived 60 ps
+after the rest. With the load weight, each trial also times one sink of the
+tap before and after the connection, and the delay added there counts twice
+against the macro's own miss.
+
 Running the flow
 ----------------
 

@@ -328,6 +328,38 @@ block's registers see the edge together with those of the top level.
 Inputs are driven by BUFx4_ASAP7_75t_R in the budgets, and outputs see
 10 fF on ``snap_ready`` and 4 fF elsewhere.
 
+The timer reads each port delay from the clock pin of the reference
+register, and for an output it takes that pin's late arrival with the 5%
+derate (461.2 ps at SS in R10) rather than the mean register arrival
+(430.6 ps). Output checks, sign-off's included, therefore count from about
+30 ps after the mean. This makes no difference to ``rpt_*``, but
+``snap_ready`` has +24.1 ps of setup as sign-off reads it and -6.5 ps if the
+400 ps are counted from the mean arrival itself (R10). The top level should
+allow for that where the channelizer's own path is tight.
+
+Egress clock-to-output
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slow model's largest clock-to-output, 952.9 ps at ``rpt_valid`` in R10
+(875.9 ps in R09), is the last point of its load table, 92.16 fF, which is
+23 times the specified load. The clock-to-output tables have the output load
+as their only index, because the models were written with an ideal edge on
+``core_clk``. At the specified 4 fF the R10 model gives 670.5 ps (R09:
+651.9 ps), interpolated between the points at 2.88 and 5.76 fF. The path is
+nine RVT clock buffers to the scan flop ``u_report.rpt_valid`` (431.7 ps),
+its clock-to-output (101.2 ps), an inverter (70.0 ps) and the output buffer
+``output179`` (63.7 ps). The leakage recovery of R10 made that buffer RVT,
+which costs 18.7 ps at 4 fF and 77.0 ps at 92.16 fF. Nothing else on the
+path moved by more than 1.2 ps, and rewriting each model from its own
+database reproduces both tables exactly.
+
+The budget holds on the model. The output must be valid 889 - 400 - 27 =
+462 ps after the mean register arrival, and with the clock pin balanced to
+430.6 ps that is 892.6 ps from the input of the BUFx4 driver. The driver adds
+19.8 ps on the model's 10.2 fF clock pin, so the model reads 690.3 ps. The
+routed database with its parasitics reads 697.8 ps for the same driver and
+load (732.7 ps with the 5% late derate), which leaves 159.9 ps even derated.
+
 Known limits
 ------------
 

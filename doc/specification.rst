@@ -464,6 +464,36 @@ location after global placement. Synchronizer stages stay adjacent in their
 chain, and no chain ends on a first stage. In shift mode ``scan_en`` is 1 and
 both clocks run at 200 MHz.
 
+The block has two speed grades of the same RTL, netlist, macros and pins.
+``sfa`` runs ``core_clk`` at 1.125 GHz (889 ps) and ``sfa_1g25`` at 1.25 GHz
+(800 ps), which carries beacons up to 1.22 Msym/s at one snapshot per 1,024
+cycles. ``ring_clk`` and the shift mode are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``sfa``
+     - ``sfa_1g25``
+   * - ``core_clk`` period
+     - 889 ps
+     - 800 ps
+   * - ``snap_*`` budget outside, each way (65%)
+     - 578 ps
+     - 520 ps
+   * - ``rpt_*`` budget outside, each way (45%)
+     - 400 ps
+     - 360 ps
+   * - scan ports on ``core_clk`` (40%)
+     - 355.6 ps
+     - 320 ps
+   * - crossings and reset pins, bound
+     - 889 ps
+     - 800 ps
+   * - macro power for IR drop (256x256, 256x64)
+     - 2.5 and 1.0 mW
+     - 2.8125 and 1.125 mW
+
 Memories
 --------
 

@@ -23,6 +23,7 @@ export SFA_SDC_FUNC  = $(SFA_ROOT)/flow/constraints/sfa_1g25_func.sdc
 export SFA_SDC_SHIFT = $(SFA_ROOT)/flow/constraints/sfa_1g25_shift.sdc
 export SFA_PIN_FILE  = $(SFA_ROOT)/flow/sfa.pins
 export SFA_SCAN_EN_CYCLES = 6
+export SFA_MACRO_TAP_LOAD_WEIGHT = 2
 endif
 
 # Macros
@@ -70,6 +71,13 @@ export SFA_SCAN_RING_CHAIN = 15
 
 # Placement
 export SFA_PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+# At 800 ps the placement repair took 34 launch registers to SLVT, which
+# the clock tree stage returns to RVT, and those paths then missed by up to
+# 37 ps. The grade keeps flops RVT from the start, so the repair fixes them
+# in the logic.
+ifeq ($(SFA_GRADE),sfa_1g25)
+export SFA_PLACE_DONT_USE += *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
+endif
 export SFA_PLACE_DENSITY  = 0.62
 export SFA_MAX_FANOUT     = 24
 export SFA_SETUP_MARGIN   = 0.0

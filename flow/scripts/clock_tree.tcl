@@ -222,8 +222,10 @@ proc estimate_nets {nets} {
 # ranked by their driver's arrival and tried in turn, each trial measured
 # with the command in measure and correcting the offset. A late arrival
 # costs late_weight times an early one. With a pad buffer given, each tap is
-# also tried through it, and only taps within reach (um) are tried.
-proc best_tap {input taps target offset late_weight measure {pad NULL} {reach 1e9}} {
+# also tried through it, and only taps within reach (um) are tried. With a
+# load weight, the delay that the new wire adds to the tap's own sinks at
+# the slow corner counts that many times as well.
+proc best_tap {input taps target offset late_weight measure {pad NULL} {reach 1e9} {load_weight 0}} {
     lassign [iterm_point $input] x y
     set pad_delay 35e-12
     set modes [expr {$pad eq "NULL" ? {0} : {0 1}}]
@@ -245,6 +247,10 @@ proc best_tap {input taps target offset late_weight measure {pad NULL} {reach 1e
         if {![llength $ranked]} break
         lassign [lindex [lsort -real -index 0 $ranked] 0] score tap_net arrival padded
         lappend tried "[$tap_net getName] $padded"
+        if {$load_weight} {
+            set sink [tap_sink $tap_net]
+            set unloaded [pin_arrival $sink slow]
+        }
         set changed [connect_tap $input $tap_net $pad $padded]
         estimate_nets $changed
         set reached [{*}$measure]
@@ -254,6 +260,9 @@ proc best_tap {input taps target offset late_weight measure {pad NULL} {reach 1e
             set offset [expr {$reached - $arrival}]
         }
         set miss [expr {$reached > $target ? $late_weight * ($reached - $target) : $target - $reached}]
+        if {$load_weight} {
+            set miss [expr {$miss + $load_weight * max(0.0, [pin_arrival $sink slow] - $unloaded)}]
+        }
         if {![llength $best] || $miss < [lindex $best 0]} {
             set best [list $miss $tap_net $reached $padded]
         }
@@ -264,6 +273,14 @@ proc best_tap {input taps target offset late_weight measure {pad NULL} {reach 1e
     lassign $best miss tap_net reached padded
     estimate_nets [connect_tap $input $tap_net $pad $padded]
     return [list $tap_net $reached $padded]
+}
+
+# One clock input that a tap net already drives
+proc tap_sink {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return [iterm_name $iterm] }
+    }
+    fail "[$net getName] drives no clock input"
 }
 
 proc connect_tap {input tap_net pad padded} {
@@ -285,6 +302,10 @@ proc disconnect_tap {input pad padded} {
 proc hang_macros {lead} {
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
     set taps [tree_taps core_clk fast]
+    # A long wire from a tap deep in the tree delays that tap's whole subtree
+    # (60 ps on the column FFT's in one trial at 800 ps), so the grade can
+    # weigh that delay against the macro's own target.
+    set load_weight [expr {[info exists ::env(SFA_MACRO_TAP_LOAD_WEIGHT)] ? $::env(SFA_MACRO_TAP_LOAD_WEIGHT) : 0}]
 
     foreach macro [macros] {
         set name [$macro getName]
@@ -315,7 +336,8 @@ proc hang_macros {lead} {
         estimate_nets [list [lindex $taps 0 0]]
 
         # A late tap eats into the hold margin, so it counts double.
-        lassign [best_tap $input $taps $target 20e-12 2 [list pin_arrival $name/clk fast]] tap_net reached
+        lassign [best_tap $input $taps $target 20e-12 2 [list pin_arrival $name/clk fast] NULL 1e9 $load_weight] \
+            tap_net reached
         puts [format "macro %s feeders %d target %.1f ps tap %s arrival %.1f ps" $name \
             [llength $feeders] [expr {$target * 1e12}] [$tap_net getName] [expr {$reached * 1e12}]]
     }
