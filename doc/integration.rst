@@ -89,11 +89,12 @@ Pins
 ----
 
 Every signal pin is a 0.024 x 0.084 um shape on the die edge. The LEF gives
-their exact positions, in um from the block's lower left corner. The flow
-places the pins again after global placement and after scan stitching, next
-to the cells they serve, so the positions below are those of R09 and R10,
-which share their placement, and they move whenever placement is redone.
-The LEF of the delivered database is the one to use.
+their exact positions, in um from the block's lower left corner. The flow of
+``sfa`` places the pins again after global placement and after scan
+stitching, next to the cells they serve, so the positions below are those of
+R09 and R10, which share their placement. ``flow/sfa.pins`` records R10's
+pins, and the 1.25 GHz grade takes them as they are, so both grades have the
+same pins. The LEF of the delivered database is the one to use.
 
 .. list-table::
    :header-rows: 1

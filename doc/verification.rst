@@ -249,9 +249,8 @@ Mutants that no test can catch
 ------------------------------
 
 Earlier draws of the mutant check, on earlier RTL, left two survivors that
-change nothing at the ports, so no bench run can catch them. The current draw
-leaves none, but the two are listed here because the same changes would
-survive again:
+change nothing at the ports, so no bench run can catch them. The check draws
+its mutants anew in every run, so the same changes can survive again:
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +342,27 @@ if SBY fails with a counterexample.
      - result
    * - ``make check-formal``
      - survivor 102, ``if (in_snapshot && elem_take)``
-     - proved, 10 to 13 s
+     - proved, 8 to 13 s
    * - ``make check-formal-fault``
      - ``if (!in_snapshot && !elem_take)``
      - counterexample at step 13 (half a clock period per step), about 1 s
+
+Draws of the recorded runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutants caught
+     - left over
+   * - R10 (sfa, ``--record``)
+     - 30 of 30, 20 of 20 on control
+     - one that the check proved equivalent itself
+   * - R11 (sfa, release)
+     - 30 of 30, 20 of 20 on control
+     - one that the check proved equivalent itself
+   * - ``make signoff`` of ``00c6537`` in a clean checkout
+     - the check passed
+     - survivor 102, the ``synced`` mutant above, proved invisible by
+       ``make check-formal``

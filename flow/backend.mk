@@ -1,7 +1,9 @@
 # Flatworm-SFA physical flow: clock tree through GDS, continuing from detail-place
 
-# Clock gate clones: registers each and span in um
-GATE_FANOUT ?= 28
+# Clock gate clones: registers each and span in um. The grade's first tree
+# left 14 ring registers behind a 24-register ICGx5 at 64.5 ps of clock slew
+# at TT, over sign-off's 60 ps, so its clones take at most 20.
+GATE_FANOUT ?= $(if $(GRADE_SUFFIX),20,28)
 GATE_SPAN ?= 30
 # How far the macros' clock leads their feeding registers at the fast corner (ps)
 MACRO_CLOCK_LEAD ?= 25

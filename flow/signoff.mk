@@ -6,7 +6,7 @@ VT_STAGE ?= final
 SIGNOFF_CHECKS := views-write signoff-run check-floorplan-final vt-share check-scan check-xprop \
 	check-views check-formal $(if $(GRADE_SUFFIX),check-pins)
 
-.PHONY: signoff signoff-run check-floorplan-final vt-share
+.PHONY: signoff signoff-run check-floorplan-final vt-share first-closed
 
 signoff: backend
 	@passed=0; failed=0; \
@@ -28,3 +28,10 @@ vt-share:
 	SFA_VT_DATABASE=$(BUILD)/$(VT_STAGE).odb SFA_VT_REPORT=$(BUILD)/$(VT_STAGE).vt.txt \
 		openroad -exit -no_init $(SCRIPTS)/vt_share.tcl > $(FLOW_BUILD)/logs/vt_share.log 2>&1; \
 		status=$$?; tail -8 $(FLOW_BUILD)/logs/vt_share.log; exit $$status
+
+# Power, IR drop and clock slew of the first closed database, the Vt stage's,
+# with its new cells on the supplies (the 1.25 GHz grade's record)
+first-closed:
+	$(STAGE) 5_4_vt_connected connect_supplies $(BUILD)/5_4_vt.odb
+	signoff run signoff/$(GRADE).toml -D stage=5_4_vt_connected --only power,ir,clocks \
+		-j $(NUM_CORES) --out build/signoff/$(GRADE).first

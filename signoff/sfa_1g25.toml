@@ -2,9 +2,14 @@ include = "signoff/sfa_1g25.limits.toml"
 design = "design_sfa_1g25.json"
 patience = 4
 
+# The first closed database's power, IR drop and clock slew are read with
+# -D stage=5_4_vt and --only; every other run takes the final database.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/sfa_1g25/synth.v"
-odb = "build/sfa_1g25/final.odb"
+odb = "build/sfa_1g25/$stage.odb"
 gds = "build/sfa_1g25/final.gds"
 
 [[mode]]
