@@ -430,7 +430,7 @@ with the file and fails on any difference, and sign-off's ``faults`` check
 plants one pin moved by one M4 track to show that it does.
 
 Synthesis keeps sfa's settings, so both grades start from the same netlist.
-The grade differs from sfa in these settings, all in ``flow/config.mk``:
+The grade differs from sfa in these settings, in ``flow/config.mk`` unless named:
 
 .. list-table::
    :header-rows: 1
@@ -452,6 +452,10 @@ The grade differs from sfa in these settings, all in ``flow/config.mk``:
    * - ``SFA_MACRO_TAP_LOAD_WEIGHT``
      - 2
      - a macro hung on a deep tap delayed that tap's subtree by about 60 ps
+   * - ``GATE_FANOUT`` (``flow/backend.mk``)
+     - 20 registers a clone
+     - a 24-register clone left ring registers at 64.5 ps of clock slew at
+       TT, over sign-off's 60 ps (run R14)
 
 The scan enable switches only in the shift mode, which sign-off times at
 5 ns with no exception. With the enable left free, the flow therefore gives

@@ -7,7 +7,8 @@ takes snapshots from the channelizer on its west edge, and its report and
 ring pins face the acquisition controller, which abuts its east edge.
 The measured figures here are those of run R10, the final database with
 leakage recovered, which passed sign-off. The pins and the clock tree are
-the same as in R09, the first closed database.
+the same as in R09, the first closed database. The 1.25 GHz grade has a
+section of its own, with the figures of run R14.
 
 Views
 -----
@@ -360,6 +361,107 @@ The budget holds on the model. The output must be valid 889 - 400 - 27 =
 19.8 ps on the model's 10.2 fF clock pin, so the model reads 690.3 ps. The
 routed database with its parasitics reads 697.8 ps for the same driver and
 load (732.7 ps with the 5% late derate), which leaves 159.9 ps even derated.
+
+The 1.25 GHz grade
+------------------
+
+The grade ``sfa_1g25`` is the same block, RTL, netlist, macros and pins as
+``sfa``, closed at 800 ps (1.25 GHz). It drops into sfa's place in the chip
+unchanged: outline, macro places, supply straps and every pin's shape,
+position and layer equal sfa's. ``make check-pins GRADE=sfa_1g25`` compares
+the grade's final database with ``flow/sfa.pins``, which is generated from
+sfa's final database, and fails on any difference. It passed on R14
+(190 pin shapes and 6 macros), and sign-off's ``faults`` check shows it
+failing on a pin moved by one M4 track. ``make views GRADE=sfa_1g25``
+writes the grade's views into ``build/sfa_1g25/views``, with the same file
+names as sfa's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside the block, ``sfa_1g25``
+     - ``sfa``
+   * - ``core_clk``
+     - 800 ps
+     - 889 ps
+   * - ``snap_*``, each way
+     - 520 ps (65%)
+     - 578 ps
+   * - ``rpt_*``, each way
+     - 360 ps (45%)
+     - 400 ps
+   * - ``ring_*``, each way
+     - 4.5 ns on ``ring_clk``
+     - the same
+   * - scan ports on ``core_clk``, functional mode
+     - 320 ps (40%)
+     - 355.6 ps
+   * - crossings and reset pins, inside
+     - within 800 ps
+     - within 889 ps
+
+The 520 ps ingress budget assumes that the channelizer's path across the die
+also scales to 65% of the faster period. Inside the block the ingress keeps
+280 ps, and the capture paths have 18.3 ps of setup there (R14, flow's
+extraction). If the channelizer keeps the 578 ps of the 1.125 GHz plan, the
+block has 222 ps and the capture paths miss by about 40 ps, so the top level
+must confirm the 520 ps before it takes this grade.
+
+The grade's clock tree differs from sfa's, so its insertion does too. The
+top level balances the block for the grade that it takes, to the mean
+register arrival below, measured by sign-off with the SDC's BUFx4 driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - ``sfa`` (R10)
+     - ``sfa_1g25`` (R14)
+   * - ``core_clk`` mean register arrival, SS
+     - 430.6
+     - 415.0
+   * - ``core_clk`` mean register arrival, TT
+     - not recorded
+     - 294.8
+   * - ``core_clk`` mean register arrival, FF
+     - 236.0
+     - 227.9
+   * - ``core_clk`` skew between registers, SS
+     - 62.7
+     - 79.9
+   * - ``ring_clk`` mean register arrival, SS and FF
+     - 156.5 and 83.0
+     - 154.9 and 81.9
+   * - port registers from the mean, SS (limit 5% of the period)
+     - 22.5 (44.45)
+     - 23.9 (40.0)
+   * - clock pin slew at TT, registers (sign-off's limit 60)
+     - 55.1
+     - 40.9
+
+The grade's clock gates are cloned for every 20 registers instead of 28,
+so its tree has 621 clock cells against sfa's 635. As for sfa, the
+output delays count from the reference register's late arrival, 444.4 ps at
+SS in R14, about 30 ps after the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (R14 unless named)
+     - ``sfa_1g25``
+   * - power on the workload at 800 ps, TT
+     - 66.0 mW (first closed database: 66.4 mW)
+   * - leakage at TT, final database
+     - 0.7905 mW, of which the macros 0.7734
+   * - leakage at TT, first closed database
+     - 0.8302 mW
+   * - static IR drop, VDD and VSS
+     - 1.47% (10.3 mV) and 1.24% (8.7 mV)
+
+The IR drop is an estimate, with each 256x256 macro at 2.8125 mW and each
+256x64 macro at 1.125 mW, the 1.125 GHz figures scaled to 800 ps, fed at the
+M9 supply pins as for sfa. The top level adds its own drop.
 
 Known limits
 ------------

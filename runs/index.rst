@@ -139,6 +139,41 @@ the tap cells; area is the standard-cell area.
      - 52,139
      - 7,612
 
+   * - R12
+     - ``59b3c13``
+     - grade ``sfa_1g25``, detailed placement at 800 ps
+     - +0.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 49,474
+     - 7,251
+
+   * - R13
+     - ``59b3c13``
+     - ``sfa`` rebuilt from a clean checkout of ``5723d2d``, release
+       sign-off (``SIGNOFF PASS``)
+     - +5.0
+     - 0
+     - +2.8 ps at FF
+     - 0
+     - 0
+     - 52,139
+     - 7,612
+
+   * - R14
+     - ``59b3c13``
+     - grade ``sfa_1g25`` routed, repaired, leakage recovered, sign-off
+       (``SIGNOFF PASS``)
+     - +5.0
+     - 0
+     - +2.1 ps at FF
+     - 0
+     - 0
+     - 52,063
+     - 7,658
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -155,3 +190,9 @@ Records:
   recovered, with the leakage record of the first closed and the final
   database (r10_leakage_recovery).
 * R11: the release sign-off from a clean checkout (r11_release).
+* R12: the 1.25 GHz grade at placement, the scan enable's paths and RVT
+  flops (r12_grade_placement).
+* R13: release 1.0 rebuilt with the grade's flow, byte for byte
+  (r13_release_1_0_rebuild).
+* R14: the 1.25 GHz grade's clock tree, closure, leakage recovery and
+  sign-off (r14_grade_closure).

@@ -13,3 +13,17 @@ sfa,setup_slack_ns,0.005019
 sfa,synth_cells,48019
 sfa,timed_endpoints,36214
 sfa,wire_length_um,349768
+sfa_1g25,bench_snapshot_cycles,1024
+sfa_1g25,cell_area_um2,7658.32
+sfa_1g25,core_area_um2,36595.9
+sfa_1g25,die_area_um2,37477.2
+sfa_1g25,excepted_endpoints,840
+sfa_1g25,exceptions,18
+sfa_1g25,hold_slack_ns,0.002107
+sfa_1g25,max_delays_ns,0.8
+sfa_1g25,period_ns,0.8
+sfa_1g25,power_mw,66.0081
+sfa_1g25,setup_slack_ns,0.005007
+sfa_1g25,synth_cells,48019
+sfa_1g25,timed_endpoints,36408
+sfa_1g25,wire_length_um,347547

@@ -6,81 +6,100 @@ the 1,024 beams of a 32 x 32 grid with a row FFT and a column FFT, keeps the
 last 31 samples of every beam in four SRAM banks, and correlates each beam's
 32-symbol window against the start-of-frame pattern. Beams whose metric reaches
 the threshold are reported on a 64-bit stream. The block is written in
-SystemVerilog and hardened flat on ASAP7 at 1.125 GHz with
-OpenROAD-flow-scripts and our own Tcl stages.
+SystemVerilog and hardened flat on ASAP7 with OpenROAD-flow-scripts and our
+own Tcl stages, in two speed grades of one RTL, netlist, outline, macro
+placement and pin list: `sfa` at 1.125 GHz and `sfa_1g25` at 1.25 GHz.
 
-![Routed layout](doc/layout_routed.png)
+![Layout by unit](doc/layout_units.png)
+
+The picture is `sfa`'s final database (R10) by unit, with the macros
+outlined and named (`make unit-image`). `doc/layout_units_1g25.png` is the
+grade's (R14), and `doc/layout_routed.png` the routed GDS of R10.
+
+## Releases
+
+| release | content | state |
+|---|---|---|
+| 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2` and two later ones); rebuilt byte for byte and signed off again at `5723d2d` (R13) |
+| 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | the grade is closed, leakage recovered and signed off with `--release` on its development build (R14, commit `d1fc3c1`); its build from a clean checkout is still to run |
+
+Release 1.1 is tagged by the commit that lands this README. The RTL is
+frozen at commit `59b3c13` for both grades; a later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
-The physical figures come from run R10 in `runs/`: the RTL of commit
-`59b3c13` (frozen) through the flow of commit `9692515`, the routed
-database with the surplus hold buffers removed and leakage recovered, and
-its sign-off run (`runs/signoff.csv` holds the recorded figures). Run R11,
-`make signoff` from a clean checkout and an empty build folder, rebuilt the
-same database byte for byte and signed it off for release.
 Timing figures are sign-off's, on extracted parasitics with 5% OCV, and
 paths that touch the SRAM macros are estimates because the macros have a
-typical view only.
+typical view only. `sfa`'s figures come from run R10 (flow `9692515`),
+which R11 and R13 rebuilt byte for byte; the grade's come from run R14.
+`runs/signoff.csv` holds both grades' recorded figures.
 
-| target | specification | measured (R10) | status |
-|---|---|---|---|
-| throughput | one snapshot per 1,024 cycles | 1,024 cycles (`FIGURE snapshot_cycles`, workload run) | met |
-| bit-exact with the model | every beam, every report | 12 bench runs pass on the RTL and on the routed netlist | met |
-| setup at SS, 889 ps | met with 5% OCV, 27 ps uncertainty | +5.0 ps in func mode (R09: +4.2), +364.6 ps in shift mode, TNS 0 | met |
-| hold at SS and FF | met with 8 ps uncertainty | +2.8 ps at FF, +20.4 ps at SS, both modes | met |
-| port registers | within 5% of the period of the mean clock arrival | 22.5 ps from the mean at SS (limit 44.45 ps) | met |
-| placed cells | about 50,000 | 52,139 without taps and fill, `N_HYP` = 1 | met |
-| utilization at start | 54% | 54.02% at floorplan | met |
-| outline | 2:1, from 54% at RTL freeze | core 270.54 x 135.27 um, die 272.70 x 137.43 um (37,477 um2) | fixed |
-| SLVT share | at most 28% of cells | 0.4% (first closed database, R09: 10.7%) | met |
-| RVT share | at least 35% of cells | 96.4% (R09: 86.0%) | met |
-| Vt shares, first closed database | recorded | R09 (flow `73148b6`): 86.0% RVT, 3.4% LVT, 10.7% SLVT of 52,345 cells | recorded |
-| leakage at TT, first closed database | recorded | R09: 0.8305 mW, of which macros 0.7734, RVT cells 0.0055, LVT 0.0022, SLVT 0.0494 | recorded |
-| Vt shares, final database | recorded | R10 (flow `9692515`): 96.4% RVT, 3.2% LVT, 0.4% SLVT of 52,102 cells | recorded |
-| leakage at TT, final database | recorded | R10: 0.7825 mW, of which macros 0.7734, RVT cells 0.0061, LVT 0.0015, SLVT 0.0016 | recorded |
-| static IR drop | within 3% per rail | 1.32% (9.2 mV), fed at the M9 supply pins, 58.7 mW on the workload; an estimate, with the macros at their assumed power | met |
-| routing | no overflow, no marker | overflow 0, 0 router markers, 0 DRC violations | met |
-| coverage | 90% of lines and branches | 100% and 100% | met |
-| mutants | every mutant caught | no survivor in the recorded draw | met |
-| sign-off | `SIGNOFF PASS` | R11: `SIGNOFF PASS sfa: 30 passed` with `--release`, and 7 of 7 own checks | met |
+| target | specification | `sfa` (R10) | `sfa_1g25` (R14) | status |
+|---|---|---|---|---|
+| throughput | one snapshot per 1,024 cycles | 1,024 cycles (`FIGURE snapshot_cycles`) | the same RTL and bench | met |
+| bit-exact with the model | every beam, every report | 12 bench runs pass on the RTL and the routed netlist | the same, on the grade's netlist | met |
+| setup at SS | met with 5% OCV, 27 ps uncertainty | +5.0 ps at 889 ps, shift mode +364.6 ps, TNS 0 | +5.0 ps at 800 ps, shift mode +292.2 ps, TNS 0 | met |
+| setup at FF | met | +161.6 ps | +136.3 ps | met |
+| hold at SS and FF | met with 8 ps uncertainty | +20.4 ps at SS, +2.8 ps at FF, both modes | +26.9 ps at SS, +2.1 ps at FF, both modes | met |
+| port registers | within 5% of the period of the mean arrival | 22.5 ps at SS (limit 44.45) | 23.9 ps at SS (limit 40.0) | met |
+| `snap_ready` | 578 / 520 ps outside | +24.1 ps | +11.5 ps | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | 55.1 ps | 40.9 ps | met |
+| placed cells | about 50,000 | 52,139 without taps and fill, `N_HYP` = 1 | 52,063 | met |
+| utilization at start | 54% | 54.02% at floorplan | 54.02% (same netlist and outline) | met |
+| outline | 2:1, from 54% at RTL freeze | core 270.54 x 135.27 um, die 272.70 x 137.43 um | equal to `sfa`'s, with every pin and macro (`make check-pins`) | fixed |
+| SLVT share, final | at most 28% of cells | 0.4% | 2.0% | met |
+| RVT share, final | at least 35% of cells | 96.4% | 93.6% | met |
+| Vt shares, first closed database | recorded | R09: 86.0% RVT, 3.4% LVT, 10.7% SLVT of 52,345 | R14 (`5_4_vt`): 85.4% RVT, 4.0% LVT, 10.6% SLVT of 52,026 | recorded |
+| leakage at TT, first closed database | recorded | R09: 0.8305 mW (macros 0.7734, RVT 0.0055, LVT 0.0022, SLVT 0.0494) | 0.8302 mW (macros 0.7734, RVT 0.0056, LVT 0.0025, SLVT 0.0488) | recorded |
+| Vt shares, final database | recorded | 96.4% RVT, 3.2% LVT, 0.4% SLVT of 52,102 | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,026 | recorded |
+| leakage at TT, final database | recorded | 0.7825 mW (macros 0.7734, RVT 0.0061, LVT 0.0015, SLVT 0.0016) | 0.7905 mW (macros 0.7734, RVT 0.0060, LVT 0.0021, SLVT 0.0089) | recorded |
+| power on the workload, TT | recorded | 58.7 mW | 66.0 mW (first closed 66.4 mW) | recorded |
+| static IR drop | within 3% per rail | 1.32% (9.2 mV); an estimate, macros at 2.5 and 1.0 mW | 1.47% (10.3 mV); an estimate, macros at 2.8125 and 1.125 mW | met |
+| routing | no overflow, no marker | overflow 0, 0 markers, 0 DRC violations | the same | met |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | met |
+| mutants | every mutant caught | R10, R11, R13: 30 of 30, one proved equivalent by the check; a clean rebuild of `00c6537` drew survivor 102, which `make check-formal` proves invisible | R14: 30 of 30, one proved equivalent by the check | met |
+| sign-off | `SIGNOFF PASS` | R13: `SIGNOFF PASS sfa: 30 passed` with `--release`, 8 of 8 own checks | R14: `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (faults 7 of 7, record 16 of 16), 7 of 7 own checks | met |
 
 ## Status
 
-The block is **signed off for release** with leakage recovered. Run R11
-ran `make signoff` in a fresh clone with an empty build folder (2 h 8 min,
-24.2 GB peak in one process): `signoff run signoff/sfa.toml --release`
-gave `SIGNOFF PASS sfa: 30 passed`, in both modes at SS, TT and FF, with the
-project's own faults planted and caught and the record check against
-`runs/signoff.csv` passed, and the project's own checks passed (floorplan,
-Vt shares, scan shift through all 16 chains, four-state reset simulation,
-hand-off views with the delivered SDC read alone). `signoff/pending` is
-empty. R11 started at commit `cd3f0d2` and took in `9692515` and `0bc7683`
-on the way, each before the first step that reads what it changes
-(`runs/r11_release.rst`).
+Release 1.0 is **signed off for release**. Run R13 rebuilt it with the
+flow that also builds the grade, from a fresh clone of `5723d2d` and an
+empty build folder: every database equals R11's byte for byte, the final
+one equals R10's, and `signoff run signoff/sfa.toml --release` passed
+(2 h 21 min, 24.4 GB peak in one process). The commits after `5723d2d`
+change no file that `sfa`'s stages read, so their content stamps are the
+same at the release commit (`runs/r13_release_1_0_rebuild.rst`).
 
-The repair on the routed database now removes the hold buffers that the
-routed wires do not need (244 of 1,488), which took the worst ingress
-capture path from +5.2 to +33.7 ps of setup at SS on the flow's extraction,
-with 12.1 ps of hold left at FF. The leakage stage then swapped 6,946 of
-7,261 LVT and SLVT cells toward RVT and cut the standard cells' leakage at
-TT from 57.1 to 9.1 uW. The total hardly moves, because the six macros' own
-leakage (0.773 mW) is most of it. What refused a swap were setup paths at
-the 5 ps floor, most of them in the correlator's metric and the FFTs'
-twiddle and butterfly stages (`runs/r10_leakage_recovery.rst`).
-
-The RTL is frozen at commit `59b3c13`; a later RTL change needs a reason
-from a report, a review or a failing test. The outline that 54% utilization
-gives at RTL freeze is a core of 270.54 x 135.27 um (36,596 um2) inside a
-die of 272.70 x 137.43 um (37,477 um2). The cells after the scan swap, the
-tap cells and the macros take 19,768.6 um2, which divided by 0.54 and laid
-out at 2:1 on whole rows gives that core (specification, Floorplan).
+The grade `sfa_1g25` is **closed and signed off on its development
+build**. It takes `sfa`'s netlist, outline, macros and pins (from
+`flow/sfa.pins`, generated from `sfa`'s final database) and differs only in
+settings: its constraints, the scan enable's paths over six cycles in the
+flow, flops kept RVT at placement, macro taps that weigh their load on the
+tree, and clock gate clones of at most 20 registers (floorplan notes, The
+1.25 GHz grade; `runs/r12_grade_placement.rst`,
+`runs/r14_grade_closure.rst`). The leakage stage swapped 6,228 of 7,483
+LVT and SLVT cells and cut the standard cells' leakage from 56.8 to
+17.1 uW; only setup at the 5 ps floor refused a swap, most of them on the
+correlator and the FFTs' multipliers.
 
 Open:
 
+* The grade's `make signoff GRADE=sfa_1g25` from a clean checkout with an
+  empty build folder has not been run; R14 is the development build, built
+  stage by stage with the flow of `d1fc3c1`. Its wall time and peak memory
+  from a clean build are therefore not recorded.
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
-  889 ps; the block is built with `N_HYP` = 1, so only the zero-frequency
-  hypothesis is searched (integration notes, Known limits).
+  889 ps; both grades are built with `N_HYP` = 1 (integration notes, Known
+  limits).
+* The timer counts each output delay from the reference register's late,
+  derated clock arrival, about 30 ps after the mean register arrival. Counted
+  from the mean itself, `snap_ready` would miss by 6.5 ps in `sfa` (R10) and
+  by 18.3 ps in the grade (R14). The integration notes say so.
+* The 520 ps ingress budget of the grade rests on the channelizer's path
+  also taking 65% of the faster period, which the top level must confirm.
+* The leakage stage's report prints "scan_en 1 at 889 ps" for the shift
+  line in both grades; for the grade that timing is at 800 ps.
 
 Deviations: at power-up the core reset must be released at least 5 ring
 cycles after the ring reset (design review SR-3), and the power grid has
@@ -90,7 +109,8 @@ specification keeps M7 for signals.
 ## Hand-off views
 
 `make views` builds every view from the final database into
-`build/sfa/views`, and `make check-views` reads them back. None of them is
+`build/sfa/views` (`build/sfa_1g25/views` with `GRADE=sfa_1g25`), and
+`make check-views` reads them back. None of them is
 committed, because the project keeps no netlists, GDS or SPEF in the
 repository. The integration notes give their corners, sizes and use.
 
@@ -111,13 +131,17 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the committed test cases against the reference model, runs
-`signoff run signoff/sfa.toml --only lock,design,bench,coverage,mutants`, and takes the
-design through synthesis and global placement with the early sign-off check
-and the floorplan check. `make flow` runs the physical flow through detailed
+`signoff run signoff/sfa.toml --only lock,design,bench,coverage,mutants`,
+runs the formal proof of the ingress survivor, and takes both grades through
+synthesis and global placement with the early sign-off check and the
+floorplan check, the grade also with its pin check. Every flow target takes
+`GRADE=sfa_1g25` for the 1.25 GHz grade, which builds into `build/sfa_1g25`
+and `build/flow_1g25`. `make flow` runs the physical flow through detailed
 placement, `make backend` continues through the clock tree, routing, the
 repair, the Vt stage and the leakage recovery on the routed database to the GDS, `make views` writes the hand-off
 views, and `make signoff` rebuilds everything and runs the sign-off tool
-and the project's own checks. `make report` and `make image` give a stage's
+and the project's own checks, `make signoff GRADE=sfa_1g25` those of the
+grade. `make report` and `make image` give a stage's
 timing and picture. Sign-off's `faults` check plants one deliberate fault of
 each of the project's own checks in a copy of the build and expects the check
 to fail (`[[fault]]` in `signoff/sfa.toml`). The scan fault is planted only
@@ -131,6 +155,7 @@ The project needs these tools, all installed on the build machine:
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis driver, floorplan, placement |
 | OpenSTA (`sta`) | reading the delivered SDC back as the top level would |
 | Yosys with `read_slang` | synthesis |
+| SBY | formal proof of the ingress survivor |
 | Verilator 5 | testbench |
 | Icarus Verilog | four-state simulation |
 | KLayout | layout pictures |
