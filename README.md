@@ -23,9 +23,11 @@ grade's (R14), and `doc/layout_routed.png` the routed GDS of R10.
 | 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2` and two later ones); rebuilt byte for byte and signed off again at `5723d2d` (R13) |
 | 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | the grade is closed, leakage recovered and signed off with `--release` on its development build (R14, commit `d1fc3c1`); its build from a clean checkout is still to run |
 
-Release 1.1 is tagged by the commit that lands this README. The RTL is
-frozen at commit `59b3c13` for both grades; a later RTL change needs a
-reason from a report, a review or a failing test.
+Release 1.1 has no release commit yet. It gets one when `make signoff
+GRADE=sfa_1g25` passes from a clean checkout, and the candidate is commit
+`2956ae2`, whose stage inputs equal those of R14's flow (`d1fc3c1`). The
+RTL is frozen at commit `59b3c13` for both grades; a later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Targets
 
