@@ -82,8 +82,15 @@ endpoint. Read in an OpenSTA session with only the FF Liberty, ``sfa.v``,
 ``sfa.spef`` and ``sfa.sdc`` give sign-off's hold figure at FF (+2.79 ps at
 the scan input of ``u_history.win_index[8]`` in R10). With the SS and FF
 Liberty loaded as two corners of one session, the same files read 0.88 ps
-there, so each corner should be timed in a session of its own. The
-shift-mode constraints are not among the views. Paths that touch the SRAM
+there, so each corner should be timed in a session of its own.
+
+Hold at FF inside the block has little margin: 2.8 ps in ``sfa`` (R10) and
+2.1 ps in ``sfa_1g25`` (R14). A flat timing run at the top level that reads
+these paths a few ps worse than the block's sign-off, for example through a
+different clock driver or with both corners in one session, will show hold
+misses inside the block. Such a miss should first be timed again with the
+block's own SPEF and one corner per session before anything inside the block
+is changed. The shift-mode constraints are not among the views. Paths that touch the SRAM
 macros rest on their typical-only Liberty and are estimates.
 
 Pins
