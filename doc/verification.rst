@@ -366,3 +366,12 @@ Draws of the recorded runs
      - the check passed
      - survivor 102, the ``synced`` mutant above, proved invisible by
        ``make check-formal``
+   * - R13 (sfa, release rebuild)
+     - 30 of 30, 20 of 20 on control
+     - one that the check proved equivalent itself
+   * - R14 (sfa_1g25, ``--record`` and release)
+     - 30 of 30, 20 of 20 on control
+     - one that the check proved equivalent itself
+   * - R15 (both grades, release 1.1 from clean checkouts)
+     - 30 of 30, 20 of 20 on control, in each grade
+     - one that the check proved equivalent itself, in each grade

@@ -173,6 +173,28 @@ the tap cells; area is the standard-cell area.
      - 0
      - 52,063
      - 7,658
+   * - R15
+     - ``59b3c13``
+     - release 1.1 from clean checkouts of ``3a9863f``: grade ``sfa_1g25``
+       (``SIGNOFF PASS``, databases equal to R14's)
+     - +5.0
+     - 0
+     - +2.1 ps at FF
+     - 0
+     - 0
+     - 52,063
+     - 7,658
+   * - R15
+     - ``59b3c13``
+     - release 1.1 from clean checkouts of ``3a9863f``: ``sfa``
+       (``SIGNOFF PASS``, final database equal to R10's)
+     - +5.0
+     - 0
+     - +2.8 ps at FF
+     - 0
+     - 0
+     - 52,139
+     - 7,612
 
 Records:
 
@@ -196,3 +218,5 @@ Records:
   (r13_release_1_0_rebuild).
 * R14: the 1.25 GHz grade's clock tree, closure, leakage recovery and
   sign-off (r14_grade_closure).
+* R15: release 1.1 built from clean checkouts of its release commit, both
+  grades (r15_release_1_1).

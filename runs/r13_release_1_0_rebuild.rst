@@ -27,7 +27,7 @@ caught and the record check against ``runs/signoff.csv`` passed::
     SIGNOFF PASS sfa: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     figures: ... power_mw=58.655 period_ns=0.889 setup_slack_ns=0.005019 hold_slack_ns=0.00279 ...
 
-The project's own checks passed, 8 of 8 (floorplan, Vt shares with 0.4%
+The project's own checks passed, 6 of 6 (floorplan, Vt shares with 0.4%
 SLVT and 0.7825 mW, scan shift through 16 chains, four-state reset at 4 and
 7 cycles, the views and their SDC read alone, and the formal proof of the
 ingress survivor, which took 30 s on the loaded machine). The run took

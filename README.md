@@ -20,21 +20,24 @@ grade's (R14), and `doc/layout_routed.png` the routed GDS of R10.
 
 | release | content | state |
 |---|---|---|
-| 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2` and two later ones); rebuilt byte for byte and signed off again at `5723d2d` (R13) |
-| 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | the grade is closed, leakage recovered and signed off with `--release` on its development build (R14, commit `d1fc3c1`); its build from a clean checkout is still to run |
+| 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2` and two later ones); rebuilt byte for byte and signed off again at `5723d2d` (R13) and at `3a9863f` (R15) |
+| 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | **signed off for release at commit `3a9863f`** (R15: both grades from clean checkouts, `SIGNOFF PASS` with `--release`) |
 
-Release 1.1 has no release commit yet. It gets one when `make signoff
-GRADE=sfa_1g25` passes from a clean checkout, and the candidate is commit
-`2956ae2`, whose stage inputs equal those of R14's flow (`d1fc3c1`). The
-RTL is frozen at commit `59b3c13` for both grades; a later RTL change needs
-a reason from a report, a review or a failing test.
+Release 1.1 is commit `3a9863f`. Run R15 built both grades there from
+fresh clones with no build folder, one after the other, and each gave
+`SIGNOFF PASS` with `--release` and passed its own checks. Every database
+of the grade equals R14's byte for byte, and `sfa`'s final database equals
+R10's. Later commits change only records and documents. The RTL is frozen
+at commit `59b3c13` for both grades; a later RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Targets
 
 Timing figures are sign-off's, on extracted parasitics with 5% OCV, and
 paths that touch the SRAM macros are estimates because the macros have a
 typical view only. `sfa`'s figures come from run R10 (flow `9692515`),
-which R11 and R13 rebuilt byte for byte; the grade's come from run R14.
+which R11, R13 and R15 rebuilt byte for byte; the grade's come from run R14
+(flow `d1fc3c1`), which R15 rebuilt byte for byte at the release commit.
 `runs/signoff.csv` holds both grades' recorded figures.
 
 | target | specification | `sfa` (R10) | `sfa_1g25` (R14) | status |
@@ -60,21 +63,24 @@ which R11 and R13 rebuilt byte for byte; the grade's come from run R14.
 | static IR drop | within 3% per rail | 1.32% (9.2 mV); an estimate, macros at 2.5 and 1.0 mW | 1.47% (10.3 mV); an estimate, macros at 2.8125 and 1.125 mW | met |
 | routing | no overflow, no marker | overflow 0, 0 markers, 0 DRC violations | the same | met |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | met |
-| mutants | every mutant caught | R10, R11, R13: 30 of 30, one proved equivalent by the check; a clean rebuild of `00c6537` drew survivor 102, which `make check-formal` proves invisible | R14: 30 of 30, one proved equivalent by the check | met |
-| sign-off | `SIGNOFF PASS` | R13: `SIGNOFF PASS sfa: 30 passed` with `--release`, 8 of 8 own checks | R14: `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (faults 7 of 7, record 16 of 16), 7 of 7 own checks | met |
+| mutants | every mutant caught | R10, R11, R13, R15: 30 of 30, one proved equivalent by the check; a clean rebuild of `00c6537` drew survivor 102, which `make check-formal` proves invisible | R14, R15: 30 of 30, one proved equivalent by the check | met |
+| sign-off | `SIGNOFF PASS` | R15 (`3a9863f`, clean checkout): `SIGNOFF PASS sfa: 30 passed` with `--release` (faults 6 of 6, record 16 of 16), 6 of 6 own checks | R15 (`3a9863f`, clean checkout): `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (faults 7 of 7, record 16 of 16), 7 of 7 own checks | met |
+| clean build | `make signoff` from a clean checkout | R15: 1 h 59 min, 24.4 GB peak in one process | R15: 1 h 56 min, 24.1 GB peak in one process | recorded |
 
 ## Status
 
-Release 1.0 is **signed off for release**. Run R13 rebuilt it with the
-flow that also builds the grade, from a fresh clone of `5723d2d` and an
-empty build folder: every database equals R11's byte for byte, the final
-one equals R10's, and `signoff run signoff/sfa.toml --release` passed
-(2 h 21 min, 24.4 GB peak in one process). The commits after `5723d2d`
-change no file that `sfa`'s stages read, so their content stamps are the
-same at the release commit (`runs/r13_release_1_0_rebuild.rst`).
+Both grades are **signed off for release** at commit `3a9863f`
+(`runs/r15_release_1_1.rst`). There, `make signoff GRADE=sfa_1g25` from a
+fresh clone with no build folder rebuilt every database of R14 byte for
+byte and gave `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` and 7 of
+7 own checks, in 1 h 56 min with a peak of 24.1 GB in one process. Then
+`make signoff` for `sfa`, in a second fresh clone of the same commit,
+rebuilt every database of R13 byte for byte, with the final one equal to
+R10's, and gave `SIGNOFF PASS sfa: 30 passed` with `--release` and 6 of 6
+own checks, in 1 h 59 min with a peak of 24.4 GB. The two builds ran one
+after the other.
 
-The grade `sfa_1g25` is **closed and signed off on its development
-build**. It takes `sfa`'s netlist, outline, macros and pins (from
+The grade `sfa_1g25` takes `sfa`'s netlist, outline, macros and pins (from
 `flow/sfa.pins`, generated from `sfa`'s final database) and differs only in
 settings: its constraints, the scan enable's paths over six cycles in the
 flow, flops kept RVT at placement, macro taps that weigh their load on the
@@ -87,10 +93,6 @@ correlator and the FFTs' multipliers.
 
 Open:
 
-* The grade's `make signoff GRADE=sfa_1g25` from a clean checkout with an
-  empty build folder has not been run; R14 is the development build, built
-  stage by stage with the flow of `d1fc3c1`. Its wall time and peak memory
-  from a clean build are therefore not recorded.
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
   889 ps; both grades are built with `N_HYP` = 1 (integration notes, Known
   limits).
