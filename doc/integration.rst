@@ -5,8 +5,12 @@ Flatworm-SFA is delivered to the terminal ASIC's top level as a hard block,
 ``sfa``, a die of 272.70 x 137.43 um with its long edges north and south. It
 takes snapshots from the channelizer on its west edge, and its report and
 ring pins face the acquisition controller, which abuts its east edge.
-The measured figures here are those of run R10, the final database with
-leakage recovered, which passed sign-off. The pins and the clock tree are
+Release 1.1 (commit ``3a9863f``) delivers the block in two speed grades,
+``sfa`` at 1.125 GHz and ``sfa_1g25`` at 1.25 GHz, with the same pins,
+outline and macros. Both were built from clean checkouts of that commit and
+signed off in run R15, which rebuilt the databases of runs R10 and R14 byte
+for byte. The measured figures here are those of run R10, the final
+database of ``sfa`` with leakage recovered. The pins and the clock tree are
 the same as in R09, the first closed database. The 1.25 GHz grade has a
 section of its own, with the figures of run R14.
 
