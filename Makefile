@@ -15,13 +15,26 @@ $(error GRADE is sfa or sfa_1g25, not $(GRADE))
 endif
 export SFA_GRADE := $(GRADE)
 
-BUILD      := $(abspath build/$(GRADE))
+# ECO 1 (ECO=eco1) works on the grade's final database and builds into a
+# folder of its own. The frozen design's stages are then run by a make of
+# their own, without ECO.
+ECO ?=
+ifneq ($(filter-out eco1,$(ECO)),)
+$(error ECO is empty or eco1, not $(ECO))
+endif
+FROZEN     := $(abspath build/$(GRADE))
+BUILD      := $(abspath build/$(GRADE)$(if $(ECO),_$(ECO)))
 FLOW_BUILD := $(abspath build/flow$(GRADE_SUFFIX))
 WORK       := $(FLOW_BUILD)/orfs
 RESULTS    := $(WORK)/results/asap7/sfa/base
 VARS       := $(WORK)/objects/asap7/sfa/base/vars.tcl
 SCRIPTS    := flow/scripts
 SDCS       := flow/constraints/$(GRADE)_func.sdc flow/constraints/$(GRADE)_shift.sdc
+ifneq ($(ECO),)
+SDCS       := eco/$(GRADE)_func.sdc eco/$(GRADE)_shift.sdc eco/output_offsets.tcl
+endif
+# Sign-off configuration
+CONFIG     := $(GRADE)$(if $(ECO),_$(ECO))
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin. The list goes
 # on make's command line because the platform overwrites DONT_USE_CELLS.
@@ -31,9 +44,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-export SFA_VARS  := $(VARS)
+export SFA_VARS  := $(if $(ECO),$(BUILD)/vars.tcl,$(VARS))
 export SFA_BUILD := $(BUILD)
-export SFA_LOGS  := $(FLOW_BUILD)/logs
+export SFA_LOGS  := $(if $(ECO),$(BUILD)/logs,$(FLOW_BUILD)/logs)
 export NUM_CORES
 
 STAGE = python3 $(SCRIPTS)/run_stage.py
@@ -133,7 +146,7 @@ plant-fault:
 		openroad -exit -no_init -threads $(NUM_CORES) $(SCRIPTS)/faults.tcl
 
 signoff-early:
-	signoff run signoff/$(GRADE).toml --early $(BUILD)/$(CHECK_STAGE).odb --out build/signoff/$(GRADE).early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/$(CHECK_STAGE).odb --out build/signoff/$(CONFIG).early
 
 ci-flow: scan-stitch
 	$(MAKE) --no-print-directory signoff-early
@@ -142,7 +155,12 @@ ci-flow: scan-stitch
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(WORK)
 
+ifeq ($(ECO),)
 include flow/backend.mk
+else
+include eco/$(ECO).mk
+include eco/pictures.mk
+endif
 include flow/views.mk
 -include flow/checks.mk
 include flow/signoff.mk

@@ -157,3 +157,65 @@ are described in the verification plan.
      - four-state netlist simulation (``make check-xprop``), which failed on
        ``snap_ready`` before the rule and applies it now
 
+
+ECO 1
+-----
+
+The plan for ECO 1 (release 1.2) was reviewed in the same way, against the
+requirements, the locked limits and release 1.1's records and constraints,
+with one OpenSTA case run on a four-buffer clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - With ``scan_en`` free in the shift mode and timed on ``core_clk``
+       with a 2 ns input delay, its paths into the 386 ``ring_clk``
+       registers and the ring's clock gates fall under the one-period bound
+       from ``core_clk`` to ``ring_clk``. That bound counts the input delay,
+       so shift setup fails by over a nanosecond (-1,204 ps with one buffer
+       in a test), and its ``set_false_path -hold`` drops their hold checks.
+     - serious
+     - The enable takes its 40% delay on both clocks, and the shift mode's
+       crossing bound runs from one clock's registers to the other's.
+     - shift setup and hold at SS and FF in the ECO's sign-off, and the
+       enable's worst paths into both domains in the ECO's run records
+   * - ER-2
+     - Sign-off reads ``snap_ready`` from the reference register's late
+       arrival (461.2 against a mean of 430.6 ps in R10, 444.4 against 415.0
+       in R14), so its verdict would not show whether the ECO meets the
+       budget, and an own check of the budget would copy a sign-off check.
+     - serious
+     - The ECO's constraints raise each output's ``-max`` delay by the
+       late-minus-mean arrival and lower its ``-min`` delay by the
+       mean-minus-early arrival, measured at each corner as they are read.
+     - the ECO's sign-off slack on every output, and the table from the
+       reference and from the mean in the ECO's run records
+   * - ER-3
+     - Each round of 1.1's repair on the routed database is a full detailed
+       route (about 22 minutes and 24 GB), which moves the paths left at the
+       5 ps floor and the clock insertion that the integration notes give.
+     - minor
+     - The ECO removes the wires of only the nets whose pins change. The
+       router can still move wires that its new ones meet, clock trunks
+       among them, which stays open (run record of R16).
+     - sign-off's ``frozen`` figures, the list of rerouted nets, and the
+       clock table measured again
+   * - ER-4
+     - The flow's extraction differed from sign-off's by up to 4.3 ps at FF
+       (R09), and the repair on the routed database had no hold margin.
+     - minor
+     - The ECO repairs hold to 10 ps at FF and keeps the 5 ps setup floor.
+     - a goal of 6 ps on hold slack in the ECO's sign-off configurations
+   * - ER-5
+     - The ECO's database becomes the delivered one.
+     - minor
+     - Its Vt shares, TT leakage, power and IR drop are recorded as the
+       first closed and final databases of 1.1 were.
+     - the ECO's run records and the README

@@ -470,6 +470,53 @@ after the rest. With the load weight, each trial also times one sink of the
 tap before and after the connection, and the delay added there counts twice
 against the macro's own miss.
 
+ECO 1
+-----
+
+Release 1.2 is ECO 1 on the final databases of release 1.1, one for each
+grade. The frozen design's RTL, scripts and constraints are unchanged, so
+``make backend`` still builds 1.1's databases byte for byte, and
+``make backend ECO=eco1`` then runs the ECO on them into
+``build/sfa_eco1`` or ``build/sfa_1g25_eco1``. Its constraints and scripts
+are in ``eco/``. ``make check-frozen ECO=eco1`` compares the frozen final
+database with 1.1's checksum in ``eco/frozen.md5``.
+
+The ECO's constraints differ from the frozen ones in two places. Every
+output's ``-max`` delay gains the reference register's late-minus-mean clock
+arrival, and its ``-min`` delay loses the mean-minus-early arrival, both
+measured when the file is read (``eco/output_offsets.tcl``). Sign-off reads
+one corner a session, so its output checks then count from the mean
+register arrival, as the budgets do. In the shift mode ``scan_en`` is free,
+with a 40% input delay on each clock, and the crossing bound runs from one
+clock's registers to the other's, so that the enable's port paths are timed
+as ordinary paths at 5 ns.
+
+The first stage reads the frozen database with its extracted parasitics and
+makes the changes. The BUFx2 that drives ``snap_ready`` becomes a BUFx4f
+in SLVT, which takes about 40 ps off the port path at SS. Hold is repaired
+to 10 ps at both corners with a setup margin of 5 ps, first in the
+functional mode and then with ``scan_en`` free, because sign-off's
+extraction has read hold up to 4.3 ps below the flow's at FF. Only new and
+resized cells may then move in legalization, and the filler is taken out
+and placed again in the last stage. The nets whose pins changed lose their
+wires, together with any net that the repair left without wires.
+
+The router then works on the database itself. It routes the new nets and
+may move other wires that its new wires meet, clock trunks among them, and
+neither wire status nor ``dont_touch`` stops it. Holding every other net
+as special wiring of the same shapes, in a session of its own on the DEF,
+kept the clock nets but left corner-to-corner spacing on M2 and M3 unchecked
+between new and held wires, which sign-off's routing and DRC checks then
+failed. The run records give both results. When a new cell leaves a
+neighbour's pin without an access point, the router stops (DRT-1231), and
+the net on that pin then loses its wires too and the route runs again, up
+to three times. A net that a hold buffer split
+can lie on a path near the setup floor, so setup is then read again on the
+extracted wiring, and any endpoint under the 5 ps floor is mended by
+threshold-voltage swaps alone, which keep every pin and wire, as the frozen
+design's Vt stage does. The finish stage of the frozen design then adds the
+filler and writes the final database, DEF, netlist and GDS.
+
 Running the flow
 ----------------
 
@@ -496,6 +543,13 @@ Running the flow
      - a picture of a stage's layout in ``build/sfa/``
    * - ``make ci-flow``, ``check-floorplan``, ``check-faults``
      - the checks above
+   * - ``make backend ECO=eco1``
+     - ECO 1 on the final database, ``build/sfa_eco1/final.odb`` and the
+       rest (``GRADE=sfa_1g25``: ``build/sfa_1g25_eco1``)
+   * - ``make enable-report``, ``rerouted-report``, ``eco-image``, each
+       with ``ECO=eco1``
+     - the scan enable's worst paths, the rerouted nets with their setup
+       slack, and a picture with the ECO's cells marked
 
 Synthesis runs ORFS at the slow corner with the RVT, LVT and SLVT libraries.
 RVT comes first, so the flops and tie cells are RVT, and the logic is free to

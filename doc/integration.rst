@@ -12,7 +12,9 @@ signed off in run R15, which rebuilt the databases of runs R10 and R14 byte
 for byte. The measured figures here are those of run R10, the final
 database of ``sfa`` with leakage recovered. The pins and the clock tree are
 the same as in R09, the first closed database. The 1.25 GHz grade has a
-section of its own, with the figures of run R14.
+section of its own, with the figures of run R14. Release 1.2, ECO 1 on
+these databases, is in progress: the section Release 1.2 gives what it
+changes and the grade's figures from run R16.
 
 Views
 -----
@@ -88,8 +90,9 @@ the scan input of ``u_history.win_index[8]`` in R10). With the SS and FF
 Liberty loaded as two corners of one session, the same files read 0.88 ps
 there, so each corner should be timed in a session of its own.
 
-Hold at FF inside the block has little margin: 2.8 ps in ``sfa`` (R10) and
-2.1 ps in ``sfa_1g25`` (R14). A flat timing run at the top level that reads
+Hold at FF inside the block has little margin in release 1.1: 2.8 ps in
+``sfa`` (R10) and 2.1 ps in ``sfa_1g25`` (R14). ECO 1 raises it to 10.0 ps
+in the grade (R16). A flat timing run at the top level that reads
 these paths a few ps worse than the block's sign-off, for example through a
 different clock driver or with both corners in one session, will show hold
 misses inside the block. Such a miss should first be timed again with the
@@ -344,11 +347,13 @@ Inputs are driven by BUFx4_ASAP7_75t_R in the budgets, and outputs see
 The timer reads each port delay from the clock pin of the reference
 register, and for an output it takes that pin's late arrival with the 5%
 derate (461.2 ps at SS in R10) rather than the mean register arrival
-(430.6 ps). Output checks, sign-off's included, therefore count from about
-30 ps after the mean. This makes no difference to ``rpt_*``, but
-``snap_ready`` has +24.1 ps of setup as sign-off reads it and -6.5 ps if the
-400 ps are counted from the mean arrival itself (R10). The top level should
-allow for that where the channelizer's own path is tight.
+(430.6 ps). In release 1.1 output checks, sign-off's included, therefore
+counted from about 30 ps after the mean, and ``snap_ready`` missed its
+budget by 6.5 ps in ``sfa`` (R10) and by 18.3 ps in ``sfa_1g25`` (R14) when
+counted from the mean itself. Release 1.2's constraints add the reference
+pin's late-minus-mean arrival to every output's maximum delay and take its
+mean-minus-early arrival off the minimum delay, so sign-off counts every
+output from the mean. The section Release 1.2 gives the margins.
 
 Egress clock-to-output
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -473,6 +478,92 @@ SS in R14, about 30 ps after the mean.
 The IR drop is an estimate, with each 256x256 macro at 2.8125 mW and each
 256x64 macro at 1.125 mW, the 1.125 GHz figures scaled to 800 ps, fed at the
 M9 supply pins as for sfa. The top level adds its own drop.
+
+Release 1.2
+-----------
+
+ECO 1 changes no logic, pin, outline or clock tree cell. It makes the
+BUFx2 that drives ``snap_ready`` a BUFx4f in SLVT at the same place, adds
+hold buffers until hold at FF is 10 ps in the flow, and times the scan
+enable's switching in the shift mode (``eco/``; floorplan notes, ECO 1).
+Its constraints count every output from the mean register arrival, so the
+top level needs no allowance for the reference register any more. The
+views come from the ECO's database with ``make views ECO=eco1``, into
+``build/sfa_eco1/views`` or ``build/sfa_1g25_eco1/views``, and their SDC
+carries the measured offsets in each output delay.
+
+The grade's ECO (R16) gives these margins, each read in a session of one
+corner on the routed parasitics, from the mean arrival (``make
+output-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs of ``sfa_1g25`` (R16)
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - ``snap_ready``
+     - +24.5 ps (sign-off)
+     - +125.0 ps (sign-off)
+     - +140.4 ps (sign-off)
+     - +56.5 ps (sign-off)
+   * - ``rpt_data``, ``rpt_valid``
+     - +139.3 ps
+     - +105.9 ps
+     - +287.2 ps
+     - +50.3 ps
+   * - ``ring_out_*``
+     - +5,141.4 ps
+     - +195.4 ps
+     - +5,317.4 ps
+     - +90.4 ps
+   * - ``scan_out``, functional mode
+     - +205.4 ps
+     - +96.5 ps
+     - +334.2 ps
+     - +39.8 ps
+
+Hold at FF inside the block is +10.0 ps in both modes, and at SS +32.5 ps
+(sign-off). In the shift mode ``scan_en`` takes 2 ns of input delay on each
+clock, counted from that clock's mean arrival. Its worst setup is
++1,821.1 ps into ``core_clk`` and +2,013.1 ps into ``ring_clk`` at SS, and
+its worst hold +50.5 ps into ``core_clk`` and +125.1 ps into ``ring_clk`` at
+FF. The top level must therefore switch the enable no earlier than the
+mean arrival of the clock it is timed against, and settle it 2 ns before
+the next edge.
+
+The ECO's route moved the wires of 23 clock nets, so the grade's clock table
+changed slightly. Measured again on R16 (sign-off at SS, the flow at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - ``sfa_1g25`` 1.1 (R14)
+     - ``sfa_1g25`` 1.2 (R16)
+   * - ``core_clk`` mean register arrival, SS
+     - 415.0
+     - 415.5
+   * - ``core_clk`` mean register arrival, FF
+     - 227.9
+     - 228.4
+   * - ``core_clk`` skew between registers, SS
+     - 79.9
+     - 80.0
+   * - ``ring_clk`` mean register arrival, SS and FF
+     - 154.9 and 81.9
+     - 155.7 and 82.6
+   * - port registers from the mean, SS
+     - 23.9
+     - 23.9
+   * - clock pin slew at TT, registers
+     - 40.9
+     - 40.9
+
+``sfa``'s ECO has not been signed off yet, so the ``sfa`` figures above
+remain those of release 1.1.
 
 Known limits
 ------------

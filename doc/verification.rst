@@ -375,3 +375,6 @@ Draws of the recorded runs
    * - R15 (both grades, release 1.1 from clean checkouts)
      - 30 of 30, 20 of 20 on control, in each grade
      - one that the check proved equivalent itself, in each grade
+   * - R16 (sfa_1g25 ECO 1, ``--record``)
+     - 30 of 30, 20 of 20 on control
+     - one that the check proved equivalent itself

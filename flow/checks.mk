@@ -1,7 +1,7 @@
 # Gate-level checks: scan shift and four-state reset simulation of a netlist
 
 CHECK_NETLIST ?= $(BUILD)/final.v
-GATESIMS      := $(abspath build/gatesims$(GRADE_SUFFIX))
+GATESIMS      := $(abspath build/gatesims$(GRADE_SUFFIX)$(if $(ECO),_$(ECO)))
 GATESIM_CELLS := $(GATESIMS)/cells
 KIT_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 

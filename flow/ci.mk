@@ -1,11 +1,12 @@
 # Continuous integration: the model and its cases, the bench with mutants,
 # the formal proof of the ingress survivor, then the flow through global
 # placement with the early sign-off check and the floorplan check, for
-# each grade. CI runs this through .ci/run.
+# each grade, and the ECO configurations' lock check. CI runs this through
+# .ci/run.
 
-CI_STEPS := ci-model ci-signoff ci-formal ci-flow ci-grade
+CI_STEPS := ci-model ci-signoff ci-formal ci-flow ci-grade ci-eco
 
-.PHONY: ci ci-model ci-signoff ci-formal ci-grade
+.PHONY: ci ci-model ci-signoff ci-formal ci-grade ci-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -31,3 +32,8 @@ ci-grade:
 	signoff run signoff/sfa_1g25.toml --only lock,design -j $(NUM_CORES) --out build/signoff/sfa_1g25.ci
 	$(MAKE) --no-print-directory ci-flow GRADE=sfa_1g25
 	$(MAKE) --no-print-directory check-pins GRADE=sfa_1g25 PINS_STAGE=3_2_scan_stitch
+
+# The ECO configurations against the locked limits
+ci-eco:
+	signoff run signoff/sfa_eco1.toml --only lock -j $(NUM_CORES) --out build/signoff/sfa_eco1.ci
+	signoff run signoff/sfa_1g25_eco1.toml --only lock -j $(NUM_CORES) --out build/signoff/sfa_1g25_eco1.ci

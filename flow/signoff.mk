@@ -4,7 +4,7 @@
 VT_STAGE ?= final
 # The views are written first, because sign-off's faults check reads them.
 SIGNOFF_CHECKS := views-write signoff-run check-floorplan-final vt-share check-scan check-xprop \
-	check-views check-formal $(if $(GRADE_SUFFIX),check-pins)
+	check-views check-formal $(if $(GRADE_SUFFIX),check-pins) $(if $(ECO),check-frozen)
 
 .PHONY: signoff signoff-run check-floorplan-final vt-share first-closed
 
@@ -18,16 +18,18 @@ signoff: backend
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/$(GRADE).toml --release -j $(NUM_CORES) --out build/signoff/$(GRADE)
+	signoff run signoff/$(CONFIG).toml --release -j $(NUM_CORES) --out build/signoff/$(CONFIG)
 
+# An ECO keeps the floorplan, so its check reads the frozen stages.
 check-floorplan-final:
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_2_scan_stitch
+	$(if $(ECO),SFA_CHECK_ODB=$(FROZEN)/3_2_scan_stitch.odb SFA_FLOORPLAN_ODB=$(FROZEN)/2_3_tapcell.odb) \
+		$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_2_scan_stitch
 
 # Vt shares by instance and typical-corner leakage of a database
 vt-share:
 	SFA_VT_DATABASE=$(BUILD)/$(VT_STAGE).odb SFA_VT_REPORT=$(BUILD)/$(VT_STAGE).vt.txt \
-		openroad -exit -no_init $(SCRIPTS)/vt_share.tcl > $(FLOW_BUILD)/logs/vt_share.log 2>&1; \
-		status=$$?; tail -8 $(FLOW_BUILD)/logs/vt_share.log; exit $$status
+		openroad -exit -no_init $(SCRIPTS)/vt_share.tcl > $(SFA_LOGS)/vt_share.log 2>&1; \
+		status=$$?; tail -8 $(SFA_LOGS)/vt_share.log; exit $$status
 
 # Power, IR drop and clock slew of the first closed database, the Vt stage's,
 # with its new cells on the supplies (the 1.25 GHz grade's record)

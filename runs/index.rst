@@ -196,6 +196,18 @@ the tap cells; area is the standard-cell area.
      - 52,139
      - 7,612
 
+   * - R16
+     - ``59b3c13``
+     - ECO 1 on R14's final database, development build: ``sfa_1g25_eco1``
+       (``SIGNOFF PASS`` without ``--release``)
+     - +5.0
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0
+     - 52,146
+     - 7,667
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -220,3 +232,6 @@ Records:
   sign-off (r14_grade_closure).
 * R15: release 1.1 built from clean checkouts of its release commit, both
   grades (r15_release_1_1).
+* R16: ECO 1 on the 1.25 GHz grade, outputs from the mean clock arrival,
+  hold at FF and the scan enable, and the routes that kept other wires
+  (r16_eco1_1g25).

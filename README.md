@@ -14,7 +14,9 @@ placement and pin list: `sfa` at 1.125 GHz and `sfa_1g25` at 1.25 GHz.
 
 The picture is `sfa`'s final database (R10) by unit, with the macros
 outlined and named (`make unit-image`). `doc/layout_units_1g25.png` is the
-grade's (R14), and `doc/layout_routed.png` the routed GDS of R10.
+grade's (R14), `doc/layout_routed.png` the routed GDS of R10, and
+`doc/layout_eco1_1g25.png` the grade's ECO 1 (R16) with its new and resized
+cells marked (`make eco-image GRADE=sfa_1g25 ECO=eco1`).
 
 ## Releases
 
@@ -22,6 +24,7 @@ grade's (R14), and `doc/layout_routed.png` the routed GDS of R10.
 |---|---|---|
 | 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2` and two later ones); rebuilt byte for byte and signed off again at `5723d2d` (R13) and at `3a9863f` (R15) |
 | 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | **signed off for release at commit `3a9863f`** (R15: both grades from clean checkouts, `SIGNOFF PASS` with `--release`) |
+| 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | `sfa_1g25`: `SIGNOFF PASS` on a development build (R16); `sfa`: open; no release run yet |
 
 Release 1.1 is commit `3a9863f`. Run R15 built both grades there from
 fresh clones with no build folder, one after the other, and each gave
@@ -67,9 +70,49 @@ which R11, R13 and R15 rebuilt byte for byte; the grade's come from run R14
 | sign-off | `SIGNOFF PASS` | R15 (`3a9863f`, clean checkout): `SIGNOFF PASS sfa: 30 passed` with `--release` (faults 6 of 6, record 16 of 16), 6 of 6 own checks | R15 (`3a9863f`, clean checkout): `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (faults 7 of 7, record 16 of 16), 7 of 7 own checks | met |
 | clean build | `make signoff` from a clean checkout | R15: 1 h 59 min, 24.4 GB peak in one process | R15: 1 h 56 min, 24.1 GB peak in one process | recorded |
 
+## Release 1.2 (ECO 1)
+
+Release 1.1 handed three things to the top level. Its timer read each
+output delay from the reference register's late clock arrival, about 30 ps
+after the mean register arrival from which the budgets count, so counted
+from the mean `snap_ready` missed by 6.5 ps in `sfa` (R10) and by 18.3 ps in
+the grade (R14). Hold at FF was 2.8 and 2.1 ps, and the scan enable's
+switching was timed nowhere. ECO 1 settles them on 1.1's final databases
+(`eco/`, floorplan notes, ECO 1). Its constraints count every output from
+the mean, its shift mode leaves `scan_en` free at 200 MHz with a crossing
+bound between registers, `snap_ready`'s port buffer becomes a BUFx4f in
+SLVT, and hold is repaired to 10 ps in the flow. The figures below are
+sign-off's on the grade's ECO, run R16 in a development build (the
+uncommitted state that became commit @@COMMIT@@), beside 1.1's from R14
+and R15 (`runs/r16_eco1_1g25.rst`).
+
+| figure | `sfa_1g25` 1.1 (R14) | `sfa_1g25` 1.2 (R16) |
+|---|---|---|
+| `snap_ready` setup at SS, from the mean | -18.3 ps | +24.5 ps (sign-off's reading) |
+| `snap_ready` setup at SS, from the reference register | +11.5 ps (sign-off's reading) | +54.2 ps |
+| setup WNS at SS, func and shift | +5.0 and +292.2 ps | +5.0 and +291.8 ps |
+| hold WNS at FF, func and shift | +2.1 and +2.1 ps | +10.0 and +10.0 ps |
+| `scan_en`, worst setup at SS and hold at FF | not timed | `core_clk` +1,821.1 and +50.5 ps, `ring_clk` +2,013.1 and +125.1 ps (`make enable-report`) |
+| cells added, resized, moved; nets rerouted | | 120, 2, 0; 282, of which 23 clock nets |
+| Vt shares | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,026 | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,146 |
+| leakage at TT | 0.7905 mW (macros 0.7734) | 0.7905 mW (macros 0.7734) |
+| power on the workload, TT | 66.0 mW | 66.0 mW |
+| static IR drop, VDD (estimate) | 1.47% | 1.47% |
+| clock pin slew at TT | 40.9 ps | 40.9 ps |
+| sign-off | `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_1g25_eco1: 30 passed` without `--release`, faults 7 of 7 (R16) |
+
+The ECO on `sfa` is built by the same scripts. Its first route stopped
+with DRT-1231, a pin without an access point on a net that kept its wires,
+and the route stage now gives such a net back to the router and routes
+again. That run and `sfa`'s ECO sign-off are open.
+
 ## Status
 
-Both grades are **signed off for release** at commit `3a9863f`
+Release 1.2 is in progress: ECO 1 on the grade gave `SIGNOFF PASS
+sfa_1g25_eco1` on a development build (R16), and `sfa`'s ECO and the
+release run from clean checkouts are open (section Release 1.2).
+
+Both grades of release 1.1 are **signed off for release** at commit `3a9863f`
 (`runs/r15_release_1_1.rst`). There, `make signoff GRADE=sfa_1g25` from a
 fresh clone with no build folder rebuilt every database of R14 byte for
 byte and gave `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` and 7 of
@@ -96,10 +139,17 @@ Open:
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
   889 ps; both grades are built with `N_HYP` = 1 (integration notes, Known
   limits).
-* The timer counts each output delay from the reference register's late,
-  derated clock arrival, about 30 ps after the mean register arrival. Counted
-  from the mean itself, `snap_ready` would miss by 6.5 ps in `sfa` (R10) and
-  by 18.3 ps in the grade (R14). The integration notes say so.
+* Release 1.1's timer counts each output delay from the reference
+  register's late, derated clock arrival, about 30 ps after the mean
+  register arrival. Counted from the mean itself, `snap_ready` misses by
+  6.5 ps in `sfa` (R10) and by 18.3 ps in the grade (R14). ECO 1 fixes this
+  for the grade (+24.5 ps from the mean, R16); `sfa`'s ECO is open.
+* ECO 1's route moves wires of nets whose pins did not change: 38 in R16,
+  23 of them clock nets (the `core_clk` root and the `ring_clk` tree), and
+  two nets at the setup floor. Holding every other net as fixed shapes kept
+  the clock nets but failed sign-off on corner spacing (R16's record).
+* ECO 1 has not been built from a clean checkout, and release 1.2 has no
+  release run.
 * The 520 ps ingress budget of the grade rests on the channelizer's path
   also taking 65% of the faster period, which the top level must confirm.
 * The leakage stage's report prints "scan_en 1 at 889 ps" for the shift
@@ -113,7 +163,8 @@ specification keeps M7 for signals.
 ## Hand-off views
 
 `make views` builds every view from the final database into
-`build/sfa/views` (`build/sfa_1g25/views` with `GRADE=sfa_1g25`), and
+`build/sfa/views` (`build/sfa_1g25/views` with `GRADE=sfa_1g25`, and the
+ECO's with `ECO=eco1` into `build/sfa_1g25_eco1/views`), and
 `make check-views` reads them back. None of them is
 committed, because the project keeps no netlists, GDS or SPEF in the
 repository. The integration notes give their corners, sizes and use.
@@ -146,7 +197,13 @@ repair, the Vt stage and the leakage recovery on the routed database to the GDS,
 views, and `make signoff` rebuilds everything and runs the sign-off tool
 and the project's own checks, `make signoff GRADE=sfa_1g25` those of the
 grade. `make report` and `make image` give a stage's
-timing and picture. Sign-off's `faults` check plants one deliberate fault of
+timing and picture. `ECO=eco1` on any of these targets works on ECO 1
+instead, in `build/sfa_eco1` or `build/sfa_1g25_eco1`: `make backend
+ECO=eco1` builds the frozen design first and then the ECO, `make signoff
+GRADE=sfa_1g25 ECO=eco1` adds `signoff/sfa_1g25_eco1.toml` and the own
+checks, `make check-frozen ECO=eco1` compares the frozen database with
+release 1.1's checksum, and `make enable-report`, `output-report`,
+`rerouted-report` and `eco-image` report on the ECO's database. Sign-off's `faults` check plants one deliberate fault of
 each of the project's own checks in a copy of the build and expects the check
 to fail (`[[fault]]` in `signoff/sfa.toml`). The scan fault is planted only
 with `--release`, because the clean scan run takes about three minutes.
