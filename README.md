@@ -83,7 +83,7 @@ the mean, its shift mode leaves `scan_en` free at 200 MHz with a crossing
 bound between registers, `snap_ready`'s port buffer becomes a BUFx4f in
 SLVT, and hold is repaired to 10 ps in the flow. The figures below are
 sign-off's on the grade's ECO, run R16 in a development build (the
-uncommitted state that became commit @@COMMIT@@), beside 1.1's from R14
+uncommitted state that became commit `8c399f7`, whose route stage adds the DRT-1231 retry), beside 1.1's from R14
 and R15 (`runs/r16_eco1_1g25.rst`).
 
 | figure | `sfa_1g25` 1.1 (R14) | `sfa_1g25` 1.2 (R16) |
