@@ -508,9 +508,11 @@ as special wiring of the same shapes, in a session of its own on the DEF,
 kept the clock nets but left corner-to-corner spacing on M2 and M3 unchecked
 between new and held wires, which sign-off's routing and DRC checks then
 failed. The run records give both results. When a new cell leaves a
-neighbour's pin without an access point, the router stops (DRT-1231), and
-the net on that pin then loses its wires too and the route runs again, up
-to three times. A net that a hold buffer split
+neighbour's pin without an access point, the router stops (DRT-1231). The
+stage then writes the pin to ``eco1_routed.access`` and stops, and make
+runs it once more, with that pin's net among those that lose their wires.
+Routed again in the same session instead, ``sfa``'s database kept 98
+markers after 40 iterations. A net that a hold buffer split
 can lie on a path near the setup floor, so setup is then read again on the
 extracted wiring, and any endpoint under the 5 ps floor is mended by
 threshold-voltage swaps alone, which keep every pin and wire, as the frozen

@@ -31,12 +31,16 @@ eco-settings: frozen
 	cmp -s $(BUILD)/vars.tcl.new $(BUILD)/vars.tcl || mv $(BUILD)/vars.tcl.new $(BUILD)/vars.tcl
 	rm -f $(BUILD)/vars.tcl.new
 
-# The changes, placed and routed on the frozen final database
+# The changes, placed and routed on the frozen final database. A run that
+# stops on pins without an access point is followed by one more, which
+# routes their nets as well.
+ECO_CHANGE = $(STAGE) eco1_routed ../../eco/eco1 $(FROZEN)/final.odb $(FROZEN)/final.spef \
+	$(SCRIPTS)/backend.tcl $(SDCS) --env SFA_ECO_FROZEN=$(GRADE) \
+	--env SFA_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) --env SFA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	--env SFA_ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) --env SFA_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
 eco-change: eco-settings
-	$(STAGE) eco1_routed ../../eco/eco1 $(FROZEN)/final.odb $(FROZEN)/final.spef \
-		$(SCRIPTS)/backend.tcl $(SDCS) --env SFA_ECO_FROZEN=$(GRADE) \
-		--env SFA_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) --env SFA_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		--env SFA_ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) --env SFA_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+	$(ECO_CHANGE) || { test -s $(BUILD)/eco1_routed.access && $(ECO_CHANGE); }
 
 # Setup at the floor again, by threshold-voltage swaps alone, chosen on the
 # extracted wiring and applied to a fresh copy

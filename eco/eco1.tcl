@@ -120,10 +120,22 @@ global_route -end_incremental -congestion_report_file $::build/eco1_route.conges
 
 # Routing
 # Only the nets whose pins changed lose their wires: those of new cells,
-# those that a buffer split, and those on a resized or moved cell. The
+# those that a buffer split, and those on a resized or moved cell, and the
+# nets of pins that an earlier run left without an access point. The
 # router may still move wires of other nets that its new wires meet.
 set touched [dict create]
 foreach name $changed { dict set touched $name 1 }
+set access $::build/eco1_routed.access
+set blocked [dict create]
+if {[file exists $access]} {
+    set stream [open $access]
+    foreach pin [split [string trim [read $stream]] "\n"] {
+        set inst [[block] findInst [file dirname $pin]]
+        if {$inst eq "NULL"} { fail "no instance for pin $pin" }
+        dict set blocked [[[$inst findITerm [file tail $pin]] getNet] getName] 1
+    }
+    close $stream
+}
 set routed 0
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -136,6 +148,7 @@ foreach net [[block] getNets] {
     foreach iterm [$net getITerms] {
         if {[dict exists $touched [[$iterm getInst] getName]]} { set redo 1 }
     }
+    if {[dict exists $blocked $name]} { set redo 1 }
     if {!$redo} continue
     if {[$net getSigType] eq "CLOCK"} { fail "clock net $name would be rerouted" }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -144,28 +157,23 @@ foreach net [[block] getNets] {
 puts "ECO1 nets to route: $routed"
 
 # A new cell can leave a neighbour's pin without an access point, which
-# stops the router (DRT-1231) on a net that kept its wires. That net then
-# loses its wires as well, and the route runs again.
+# stops the router (DRT-1231) on a net that kept its wires. Routed again in
+# the same session, such a database kept about a hundred markers, so the
+# stage writes the pins to a file and stops, and its next run takes their
+# nets' wires away with the others.
 set markers $::build/eco1_routed.drc.rpt
-for {set round 1} {1} {incr round} {
-    if {![catch {detailed_route -output_drc $markers -droute_end_iter $::env(SFA_ROUTE_ITERATIONS) \
-                     -drc_report_iter_step 10 -verbose 1} message]} break
-    if {$round == 3 || ![string match *DRT-1231* $message]} { fail "detailed_route: $message" }
+if {[catch {detailed_route -output_drc $markers -droute_end_iter $::env(SFA_ROUTE_ITERATIONS) \
+                -drc_report_iter_step 10 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} { fail "detailed_route: $message" }
     set stream [open $::env(SFA_LOGS)/eco1_routed.log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
     close $stream
-    foreach {match pin} $pins {
-        set inst [[block] findInst [file dirname $pin]]
-        if {$inst eq "NULL"} { fail "no instance for pin $pin" }
-        set net [[$inst findITerm [file tail $pin]] getNet]
-        if {[$net getSigType] eq "CLOCK"} { fail "clock pin $pin has no access point" }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            puts "ECO1 round $round: [$net getName] rerouted for the access of $pin"
-            incr routed
-        }
-    }
+    set out [open $access a]
+    foreach {match pin} $pins { puts $out $pin }
+    close $out
+    fail "pins without an access point, written to $access for the next run"
 }
+file delete $access
 if {[report_markers $markers $::build/eco1_routed.drc.txt]} {
     fail "routing left markers, see $::build/eco1_routed.drc.txt"
 }

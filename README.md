@@ -102,9 +102,12 @@ and R15 (`runs/r16_eco1_1g25.rst`).
 | sign-off | `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_1g25_eco1: 30 passed` without `--release`, faults 7 of 7 (R16) |
 
 The ECO on `sfa` is built by the same scripts. Its first route stopped
-with DRT-1231, a pin without an access point on a net that kept its wires,
-and the route stage now gives such a net back to the router and routes
-again. That run and `sfa`'s ECO sign-off are open.
+with DRT-1231, a pin without an access point on a net that kept its wires
+(`u_history.g_pair[1].sample_r[7]`'s D input). Routed again in the same
+session it kept 98 markers, so the route stage now writes such pins to a
+file and stops, and make runs it once more with their nets among those
+that lose their wires. That second run routed `sfa`'s ECO with 0 markers
+(216 nets); its sign-off is open.
 
 ## Status
 
