@@ -204,7 +204,7 @@ with one OpenSTA case run on a four-buffer clock tree.
      - minor
      - The ECO removes the wires of only the nets whose pins change. The
        router can still move wires that its new ones meet, clock trunks
-       among them, which stays open (run record of R16).
+       among them, which stays open (run records of R16 and R17).
      - sign-off's ``frozen`` figures, the list of rerouted nets, and the
        clock table measured again
    * - ER-4

@@ -14,7 +14,7 @@ database of ``sfa`` with leakage recovered. The pins and the clock tree are
 the same as in R09, the first closed database. The 1.25 GHz grade has a
 section of its own, with the figures of run R14. Release 1.2, ECO 1 on
 these databases, is in progress: the section Release 1.2 gives what it
-changes and the grade's figures from run R16.
+changes and its figures from runs R16 and R17.
 
 Views
 -----
@@ -91,8 +91,8 @@ Liberty loaded as two corners of one session, the same files read 0.88 ps
 there, so each corner should be timed in a session of its own.
 
 Hold at FF inside the block has little margin in release 1.1: 2.8 ps in
-``sfa`` (R10) and 2.1 ps in ``sfa_1g25`` (R14). ECO 1 raises it to 10.0 ps
-in the grade (R16). A flat timing run at the top level that reads
+``sfa`` (R10) and 2.1 ps in ``sfa_1g25`` (R14). ECO 1 raises it to 8.7 ps
+in ``sfa`` (R17) and 10.0 ps in the grade (R16). A flat timing run at the top level that reads
 these paths a few ps worse than the block's sign-off, for example through a
 different clock driver or with both corners in one session, will show hold
 misses inside the block. Such a miss should first be timed again with the
@@ -562,8 +562,13 @@ changed slightly. Measured again on R16 (sign-off at SS, the flow at FF):
      - 40.9
      - 40.9
 
-``sfa``'s ECO has not been signed off yet, so the ``sfa`` figures above
-remain those of release 1.1.
+``sfa``'s ECO (R17) reads, from sign-off: ``snap_ready`` +40.5 ps of
+setup at SS and +63.9 ps of hold at FF from the mean, hold at FF inside
+the block +8.7 ps in both modes, and the enable +2,044.5 ps of setup and
++20.3 ps of hold into ``core_clk``, +1,895.2 and +125.9 ps into
+``ring_clk`` (``make enable-report``). Its ``core_clk`` mean register
+arrival moved from 430.6 to 430.4 ps at SS in the flow's extraction, and
+the clock pin slew at TT from 55.1 to 55.3 ps.
 
 Known limits
 ------------

@@ -378,3 +378,6 @@ Draws of the recorded runs
    * - R16 (sfa_1g25 ECO 1, ``--record``)
      - 30 of 30, 20 of 20 on control
      - one that the check proved equivalent itself
+   * - R17 (sfa ECO 1, ``--record``)
+     - 30 of 30, 20 of 20 on control
+     - one that the check proved equivalent itself

@@ -208,6 +208,18 @@ the tap cells; area is the standard-cell area.
      - 52,146
      - 7,667
 
+   * - R17
+     - ``59b3c13``
+     - ECO 1 on R10's final database, development build: ``sfa_eco1``
+       (``SIGNOFF PASS`` without ``--release``)
+     - +5.0
+     - 0
+     - +8.7 ps at FF
+     - 0
+     - 0
+     - 52,208
+     - 7,620
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -235,3 +247,5 @@ Records:
 * R16: ECO 1 on the 1.25 GHz grade, outputs from the mean clock arrival,
   hold at FF and the scan enable, and the routes that kept other wires
   (r16_eco1_1g25).
+* R17: ECO 1 on sfa, and the route that stopped on a pin without an
+  access point (r17_eco1_sfa).

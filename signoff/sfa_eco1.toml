@@ -77,11 +77,11 @@ min = 0.006
 
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 120
 
 [[goal]]
 figure = "cells_resized"
-max = 20
+max = 5
 
 [[goal]]
 figure = "cells_moved"
@@ -89,7 +89,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 300
 
 # Own checks, each on one of its deliberate faults
 # Every build damages a built file of the copy in place, so that each check

@@ -24,7 +24,7 @@ cells marked (`make eco-image GRADE=sfa_1g25 ECO=eco1`).
 |---|---|---|
 | 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2` and two later ones); rebuilt byte for byte and signed off again at `5723d2d` (R13) and at `3a9863f` (R15) |
 | 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | **signed off for release at commit `3a9863f`** (R15: both grades from clean checkouts, `SIGNOFF PASS` with `--release`) |
-| 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | `sfa_1g25`: `SIGNOFF PASS` on a development build (R16); `sfa`: open; no release run yet |
+| 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | `SIGNOFF PASS` on development builds, `sfa_1g25` (R16) and `sfa` (R17); no release run yet |
 
 Release 1.1 is commit `3a9863f`. Run R15 built both grades there from
 fresh clones with no build folder, one after the other, and each gave
@@ -101,19 +101,26 @@ and R15 (`runs/r16_eco1_1g25.rst`).
 | clock pin slew at TT | 40.9 ps | 40.9 ps |
 | sign-off | `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_1g25_eco1: 30 passed` without `--release`, faults 7 of 7 (R16) |
 
-The ECO on `sfa` is built by the same scripts. Its first route stopped
-with DRT-1231, a pin without an access point on a net that kept its wires
-(`u_history.g_pair[1].sample_r[7]`'s D input). Routed again in the same
-session it kept 98 markers, so the route stage now writes such pins to a
-file and stops, and make runs it once more with their nets among those
-that lose their wires. That second run routed `sfa`'s ECO with 0 markers
-(216 nets); its sign-off is open.
+The ECO on `sfa` (R17, `runs/r17_eco1_sfa.rst`, the scripts of commit
+`a9ead9a` in a development build) gave `SIGNOFF PASS
+sfa_eco1: 30 passed` without `--release` (faults 6 of 6): `snap_ready`
++40.5 ps at SS from the mean (1.1: -6.5 ps), hold at FF +8.7 ps in both
+modes (1.1: +2.8 ps), setup at SS +5.0 and +364.9 ps, `scan_en` into
+`core_clk` +2,044.5 ps setup at SS and +20.3 ps hold at FF, into `ring_clk`
++1,895.2 and +125.9 ps, 106 cells added and 2 resized, 252 nets rerouted
+(20 clock nets), Vt shares and leakage unchanged (96.4/3.2/0.4%,
+0.7825 mW). Its first route stopped with DRT-1231, a pin without an access
+point on a net that kept its wires. Routed again in the same session it
+kept 98 markers, so the route stage now writes such pins to a file and
+stops, and make runs it once more with their nets among those that lose
+their wires.
 
 ## Status
 
-Release 1.2 is in progress: ECO 1 on the grade gave `SIGNOFF PASS
-sfa_1g25_eco1` on a development build (R16), and `sfa`'s ECO and the
-release run from clean checkouts are open (section Release 1.2).
+Release 1.2 is in progress: ECO 1 gave `SIGNOFF PASS sfa_1g25_eco1` (R16)
+and `SIGNOFF PASS sfa_eco1` (R17) on development builds, without
+`--release`. The release run from clean checkouts is open (section
+Release 1.2).
 
 Both grades of release 1.1 are **signed off for release** at commit `3a9863f`
 (`runs/r15_release_1_1.rst`). There, `make signoff GRADE=sfa_1g25` from a
@@ -146,13 +153,14 @@ Open:
   register's late, derated clock arrival, about 30 ps after the mean
   register arrival. Counted from the mean itself, `snap_ready` misses by
   6.5 ps in `sfa` (R10) and by 18.3 ps in the grade (R14). ECO 1 fixes this
-  for the grade (+24.5 ps from the mean, R16); `sfa`'s ECO is open.
-* ECO 1's route moves wires of nets whose pins did not change: 38 in R16,
-  23 of them clock nets (the `core_clk` root and the `ring_clk` tree), and
-  two nets at the setup floor. Holding every other net as fixed shapes kept
+  on development builds (+40.5 ps in R17, +24.5 ps in R16, from the mean).
+* ECO 1's route moves wires of nets whose pins did not change: 38 in R16
+  and 35 in R17, 23 and 20 of them clock nets (the `core_clk` root and the
+  `ring_clk` tree), and nets at the setup floor. Holding every other net as fixed shapes kept
   the clock nets but failed sign-off on corner spacing (R16's record).
 * ECO 1 has not been built from a clean checkout, and release 1.2 has no
-  release run.
+  release run. `sfa`'s hold at FF is 8.7 ps, under the 10 ps that the
+  flow aims for and over the 6 ps goal.
 * The 520 ps ingress budget of the grade rests on the channelizer's path
   also taking 65% of the faster period, which the top level must confirm.
 * The leakage stage's report prints "scan_en 1 at 889 ps" for the shift
