@@ -94,9 +94,12 @@ max = 300
 # Own checks, each on one of its deliberate faults
 # Every build damages a built file of the copy in place, so that each check
 # runs as sign-off runs it, on its usual input.
+# Faults in the frozen design's build say ECO= on make's command line:
+# under make signoff ECO=eco1, ECO reaches these commands through the
+# environment and MAKEFLAGS, and would plant them in the ECO's build.
 [[fault]]
 name = "floorplan-pins"
-build = "make plant-fault GRADE=sfa_1g25 FAULT=pins"
+build = "make plant-fault GRADE=sfa_1g25 ECO= FAULT=pins"
 command = "make check-floorplan-final GRADE=sfa_1g25 ECO=eco1"
 says = "FAIL pins"
 needs = ["build/sfa_1g25/3_2_scan_stitch.odb", "build/sfa_1g25/2_3_tapcell.odb"]
@@ -146,7 +149,7 @@ needs = ["build/sfa_1g25_eco1/final.odb"]
 
 [[fault]]
 name = "frozen-database"
-build = "make plant-fault GRADE=sfa_1g25 FAULT=moved-pin FAULT_STAGE=final"
+build = "make plant-fault GRADE=sfa_1g25 ECO= FAULT=moved-pin FAULT_STAGE=final"
 command = "make check-frozen GRADE=sfa_1g25 ECO=eco1"
 says = "FAIL frozen"
 needs = ["build/sfa_1g25/final.odb"]
