@@ -12,9 +12,12 @@ signed off in run R15, which rebuilt the databases of runs R10 and R14 byte
 for byte. The measured figures here are those of run R10, the final
 database of ``sfa`` with leakage recovered. The pins and the clock tree are
 the same as in R09, the first closed database. The 1.25 GHz grade has a
-section of its own, with the figures of run R14. Release 1.2, ECO 1 on
-these databases, is in progress: the section Release 1.2 gives what it
-changes and its figures from runs R16 and R17.
+section of its own, with the figures of run R14. Release 1.2 (commit
+``72cc502``) is ECO 1 on these databases: ``sfa``'s ECO was built from a
+clean checkout of that commit and signed off for release in run R19, and
+the grade's release build at that commit is still to run (its ECO, R16,
+was rebuilt byte for byte at an earlier commit in R18). The section
+Release 1.2 gives what it changes and its figures.
 
 Views
 -----
@@ -492,50 +495,104 @@ views come from the ECO's database with ``make views ECO=eco1``, into
 ``build/sfa_eco1/views`` or ``build/sfa_1g25_eco1/views``, and their SDC
 carries the measured offsets in each output delay.
 
-The grade's ECO (R16) gives these margins, each read in a session of one
-corner on the routed parasitics, from the mean arrival (``make
-output-report``).
+Each grade's ECO gives these margins from the mean register arrival, read
+in a session of one corner on the routed parasitics (``make
+output-report``; ``snap_ready`` also by sign-off, which reads the same
+figures). The grade's come from R18, whose ECO database equals R16's byte
+for byte, and ``sfa``'s from R17's database, which R19 rebuilt.
 
 .. list-table::
    :header-rows: 1
 
-   * - outputs of ``sfa_1g25`` (R16)
+   * - outputs of ``sfa`` (R17, R19)
      - setup at SS
      - hold at SS
      - setup at FF
      - hold at FF
    * - ``snap_ready``
-     - +24.5 ps (sign-off)
-     - +125.0 ps (sign-off)
-     - +140.4 ps (sign-off)
-     - +56.5 ps (sign-off)
+     - +40.5 ps
+     - +135.2 ps
+     - +163.6 ps
+     - +63.9 ps
    * - ``rpt_data``, ``rpt_valid``
-     - +139.3 ps
-     - +105.9 ps
-     - +287.2 ps
-     - +50.3 ps
+     - +158.3 ps
+     - +99.7 ps
+     - +321.5 ps
+     - +42.9 ps
    * - ``ring_out_*``
-     - +5,141.4 ps
-     - +195.4 ps
-     - +5,317.4 ps
-     - +90.4 ps
+     - +5,129.0 ps
+     - +197.3 ps
+     - +5,309.6 ps
+     - +92.5 ps
    * - ``scan_out``, functional mode
-     - +205.4 ps
-     - +96.5 ps
-     - +334.2 ps
-     - +39.8 ps
+     - +261.8 ps
+     - +95.7 ps
+     - +389.4 ps
+     - +36.5 ps
 
-Hold at FF inside the block is +10.0 ps in both modes, and at SS +32.5 ps
-(sign-off). In the shift mode ``scan_en`` takes 2 ns of input delay on each
-clock, counted from that clock's mean arrival. Its worst setup is
-+1,821.1 ps into ``core_clk`` and +2,013.1 ps into ``ring_clk`` at SS, and
-its worst hold +50.5 ps into ``core_clk`` and +125.1 ps into ``ring_clk`` at
-FF. The top level must therefore switch the enable no earlier than the
-mean arrival of the clock it is timed against, and settle it 2 ns before
-the next edge.
+.. list-table::
+   :header-rows: 1
 
-The ECO's route moved the wires of 23 clock nets, so the grade's clock table
-changed slightly. Measured again on R16 (sign-off at SS, the flow at FF):
+   * - outputs of ``sfa_1g25`` (R16, R18)
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - ``snap_ready``
+     - +24.5 ps
+     - +125.0 ps
+     - +140.4 ps
+     - +56.5 ps
+   * - ``rpt_data``, ``rpt_valid``
+     - +124.2 ps
+     - +102.7 ps
+     - +280.0 ps
+     - +45.5 ps
+   * - ``ring_out_*``
+     - +5,139.2 ps
+     - +193.0 ps
+     - +5,314.8 ps
+     - +90.2 ps
+   * - ``scan_out``, functional mode
+     - +190.3 ps
+     - +93.2 ps
+     - +327.0 ps
+     - +35.0 ps
+
+In the shift mode every output has over 2.6 ns of setup, with the same
+hold as in the functional mode.
+
+Hold at FF inside the block is +8.7 ps in ``sfa`` and +10.0 ps in the
+grade, in both modes, and at SS +29.3 and +32.5 ps (sign-off). In the
+shift mode ``scan_en`` takes 2 ns of input delay on each clock, counted
+from that clock's mean arrival. Its worst paths (``make enable-report``),
+setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` into
+     - ``sfa`` setup at SS
+     - ``sfa`` hold at FF
+     - ``sfa_1g25`` setup at SS
+     - ``sfa_1g25`` hold at FF
+   * - ``core_clk`` registers
+     - +2,044.5 ps
+     - +20.3 ps
+     - +1,821.1 ps
+     - +50.5 ps
+   * - ``ring_clk`` registers and clock gates
+     - +1,895.2 ps
+     - +125.9 ps
+     - +2,013.1 ps
+     - +125.1 ps
+
+The top level must therefore switch the enable no earlier than the mean
+arrival of the clock it is timed against, and settle it 2 ns before the
+next edge.
+
+The ECO's route moved the wires of 23 clock nets in the grade and 20 in
+``sfa``, so the clock table changed slightly. Measured again on R16 (sign-off at SS, the flow at FF):
 
 .. list-table::
    :header-rows: 1
@@ -562,13 +619,9 @@ changed slightly. Measured again on R16 (sign-off at SS, the flow at FF):
      - 40.9
      - 40.9
 
-``sfa``'s ECO (R17) reads, from sign-off: ``snap_ready`` +40.5 ps of
-setup at SS and +63.9 ps of hold at FF from the mean, hold at FF inside
-the block +8.7 ps in both modes, and the enable +2,044.5 ps of setup and
-+20.3 ps of hold into ``core_clk``, +1,895.2 and +125.9 ps into
-``ring_clk`` (``make enable-report``). Its ``core_clk`` mean register
-arrival moved from 430.6 to 430.4 ps at SS in the flow's extraction, and
-the clock pin slew at TT from 55.1 to 55.3 ps.
+In ``sfa`` (R17) the ``core_clk`` mean register arrival moved from 430.6
+to 430.4 ps at SS in the flow's extraction, the skew stayed 62.7 ps, and
+the clock pin slew at TT moved from 55.1 to 55.3 ps.
 
 Known limits
 ------------

@@ -381,3 +381,9 @@ Draws of the recorded runs
    * - R17 (sfa ECO 1, ``--record``)
      - 30 of 30, 20 of 20 on control
      - one that the check proved equivalent itself
+   * - R18 (sfa_1g25 ECO 1, release build of ``33c0dfe``)
+     - 30 of 30, 20 of 20 on control
+     - one that the check proved equivalent itself
+   * - R19 (sfa ECO 1, release 1.2)
+     - 30 of 30, 20 of 20 on control
+     - one that the check proved equivalent itself

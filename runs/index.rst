@@ -220,6 +220,31 @@ the tap cells; area is the standard-cell area.
      - 52,208
      - 7,620
 
+   * - R18
+     - ``59b3c13``
+     - release build of 1.2 at ``33c0dfe``, grade: ``sfa_1g25_eco1``
+       (``SIGNOFF FAIL`` on the faults check alone, databases equal to
+       R16's)
+     - +5.0
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0
+     - 52,146
+     - 7,667
+
+   * - R19
+     - ``59b3c13``
+     - release 1.2 from a clean checkout of ``72cc502``: ``sfa_eco1``
+       (``SIGNOFF PASS`` with ``--release``, databases equal to R17's)
+     - +5.0
+     - 0
+     - +8.7 ps at FF
+     - 0
+     - 0
+     - 52,208
+     - 7,620
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -249,3 +274,8 @@ Records:
   (r16_eco1_1g25).
 * R17: ECO 1 on sfa, and the route that stopped on a pin without an
   access point (r17_eco1_sfa).
+* R18: the first release build of 1.2, the grade at ``33c0dfe``, whose
+  faults check failed because two faults were planted in the ECO's build
+  (r18_release_1_2_attempt).
+* R19: release 1.2 built from a clean checkout of its release commit
+  (r19_release_1_2).

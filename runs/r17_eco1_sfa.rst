@@ -106,12 +106,13 @@ Before and after
 On 1.1's database the ECO's constraints read +9.7 ps of hold at FF on the
 enable into ``core_clk``. Sign-off's constraints added 30.6 ps to the
 ``-max`` delays on ``core_clk`` at SS, the reference pin's late arrival
-over the mean. No picture of ``sfa``'s ECO is committed; ``make eco-image
-ECO=eco1`` draws it.
+over the mean. ``doc/layout_eco1_sfa.png`` is this database with the
+ECO's cells marked (``make eco-image ECO=eco1``).
 
 Not checked
 -----------
 
 ``make signoff ECO=eco1`` has not run as a whole, and the ECO has not been
-built from a clean checkout. The output margins of ``make output-report``
-were read on an earlier route of this ECO and are not given here.
+built from a clean checkout (R19 did both). The output margins of ``make
+output-report`` were first read on an earlier route of this ECO; read
+again on this database, they are in the integration notes (Release 1.2).

@@ -1,0 +1,116 @@
+R19: release 1.2 built from a clean checkout
+============================================
+
+R19 builds release 1.2 as a new user would, in fresh clones of the release
+commit ``72cc502`` with no build folder, at 8 threads, one grade after the
+other::
+
+    make signoff ECO=eco1 NUM_CORES=8
+    make signoff GRADE=sfa_1g25 ECO=eco1 NUM_CORES=8
+
+Each rebuilds the frozen design, release 1.1's grade, from the RTL
+(``59b3c13``) to its final database, then the ECO on it, writes the ECO's
+views, runs ``signoff run signoff/<grade>_eco1.toml --release`` and then
+the project's own checks with ``check-frozen``. ``sfa`` ran first, because
+its route is the one that stops on a pin without an access point. The
+grade's build is not in this record: it has not run at ``72cc502``
+(R18 gives the same build at ``33c0dfe``).
+
+The frozen configurations, ``signoff/sfa.toml`` and
+``signoff/sfa_1g25.toml``, were not run again. Their final databases,
+rebuilt here and in R18, equal those that R15 signed off byte for byte
+(``check-frozen``, with the checksums of ``eco/frozen.md5``).
+
+``sfa``
+-------
+
+The build rebuilt the frozen design byte for byte, and both runs of the
+ECO's route stage ran in sequence, as make runs them::
+
+    [ERROR DRT-1231] Pin u_history.g_pair\[1\].sample_r\[7\]$_DFF_P_/D does not have access point
+    ERROR: pins without an access point, written to .../build/sfa_eco1/eco1_routed.access for the next run
+    ERROR: eco1_routed failed after 1025 s, see .../build/sfa_eco1/logs/eco1_routed.log
+    eco1_routed: 1104 s
+
+The second run took the pin's net among those to route, as R17's did from
+a hand-written file, and gave the same database::
+
+    build/sfa/final.odb            7ab3ad3b23c617f5d83939073b806755 (R10, R13, R15, R19)
+    build/sfa_eco1/eco1_routed.odb  3d735f02f19e547feb3305ce2e5c0472 (R17, R19)
+    build/sfa_eco1/final.odb       79de635fcaac490843faeb53864a1adc (R17, R19)
+
+So every figure of R17's record holds for this build, and the picture
+``doc/layout_eco1_sfa.png`` shows it.
+
+Sign-off with ``--release``::
+
+    PASS  frozen       6 of 6 items passed, 165 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 170 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=58.669 period_ns=0.889 setup_slack_ns=0.005013 hold_slack_ns=0.008697 ...
+    SIGNOFF PASS sfa_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The ``frozen`` check found 0 changes to logic, pins, pin order, outline,
+clock tree and placement. The mutant check caught 30 of 30 (20 of 20 on
+control; one more proved equivalent by the check). Sign-off's slack at
+each mode and corner, in ps (TNS is 0 everywhere):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+     - ``snap_ready`` setup SS, TT, FF
+   * - func
+     - +5.0
+     - +161.9
+     - +29.3
+     - +8.7
+     - +40.5, +119.8, +163.6 (from the mean)
+   * - shift
+     - +364.9
+     - +604.9
+     - +29.3
+     - +8.7
+     - over 2.6 ns
+
+The worst setup path at SS is in the column FFT's second twiddle stage
+(``operand_im[4]`` to ``carry_low_im[9]``); the worst hold path at FF is
+the ring's scan connection from ``pattern[23]`` to ``threshold[23]``.
+
+The own checks passed, 7 of 7 (the closing ``9 passed, 0 failed`` also
+counts writing the views and the sign-off run)::
+
+    All floorplan and scan checks passed
+    PASS Vt mix                       (SLVT 201 cells, 0.4%; 0.7825 mW at TT)
+    SCAN PASS 16 chains, 1560 shifts, 16640 bits checked
+    XPROP PASS reset 4 cycles / 7 cycles
+    PASS views: 8 files, 164 ports, both timing models read, fast clock-to-output below slow, sfa.sdc read alone
+    FORMAL PASS sfa_ingress outputs equal ... unbounded, in 15 s
+    PASS frozen: build/sfa/final.odb equals release 1.1's
+
+Time and memory
+---------------
+
+The build took 2 h 42 min 57 s of wall time on 8 threads, with a peak of
+25.3 GB in one process (``Maximum resident set size`` 25,270,348 kB). For
+16 minutes, during the Vt and leakage stages and the frozen final stage,
+a CI run (``.ci/run`` on a clean clone of ``72cc502``, which passed) shared
+the machine; the rest ran alone. The stages took, in seconds: clock tree
+823, global route 301, detailed route 1,461, repair on the routed database
+1,636, Vt and leakage 512, the frozen final stage 297, the ECO's route
+1,025 and 1,104 (the two runs), its setup stage 118, its Vt swaps 121, its
+final stage 340, then the views, sign-off and the own checks.
+
+Not run
+-------
+
+The grade's release build at ``72cc502`` (about 2 h 25 min, R18's time)
+did not fit in the time left after this one and is open. ``make
+output-report``, ``enable-report`` and ``rerouted-report`` were not run on
+this build; they were run on R17's database, which this build equals byte
+for byte.

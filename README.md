@@ -15,8 +15,10 @@ placement and pin list: `sfa` at 1.125 GHz and `sfa_1g25` at 1.25 GHz.
 The picture is `sfa`'s final database (R10) by unit, with the macros
 outlined and named (`make unit-image`). `doc/layout_units_1g25.png` is the
 grade's (R14), `doc/layout_routed.png` the routed GDS of R10, and
-`doc/layout_eco1_1g25.png` the grade's ECO 1 (R16) with its new and resized
-cells marked (`make eco-image GRADE=sfa_1g25 ECO=eco1`).
+`doc/layout_eco1_sfa.png` and `doc/layout_eco1_1g25.png` ECO 1 of each
+grade (R17 and R16, whose databases R19 and R18 rebuilt byte for byte) with
+its new and resized cells marked (`make eco-image ECO=eco1`, with
+`GRADE=sfa_1g25` for the grade).
 
 ## Releases
 
@@ -24,7 +26,11 @@ cells marked (`make eco-image GRADE=sfa_1g25 ECO=eco1`).
 |---|---|---|
 | 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2` and two later ones); rebuilt byte for byte and signed off again at `5723d2d` (R13) and at `3a9863f` (R15) |
 | 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | **signed off for release at commit `3a9863f`** (R15: both grades from clean checkouts, `SIGNOFF PASS` with `--release`) |
-| 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | `SIGNOFF PASS` on development builds, `sfa_1g25` (R16) and `sfa` (R17); no release run yet |
+| 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | release commit `72cc502`: `sfa` **signed off for release** (R19: clean checkout, `SIGNOFF PASS sfa_eco1` with `--release`); `sfa_1g25`'s release build at `72cc502` not yet run (R18, the same build at `33c0dfe`: databases equal to R16's, `SIGNOFF FAIL` on the faults check alone, fixed in `72cc502`) |
+
+Release 1.2's release commit is `72cc502`. Run R19 built `sfa`'s ECO
+there from a fresh clone with no build folder; the grade's release build at
+that commit is open (section Status).
 
 Release 1.1 is commit `3a9863f`. Run R15 built both grades there from
 fresh clones with no build folder, one after the other, and each gave
@@ -81,46 +87,54 @@ switching was timed nowhere. ECO 1 settles them on 1.1's final databases
 (`eco/`, floorplan notes, ECO 1). Its constraints count every output from
 the mean, its shift mode leaves `scan_en` free at 200 MHz with a crossing
 bound between registers, `snap_ready`'s port buffer becomes a BUFx4f in
-SLVT, and hold is repaired to 10 ps in the flow. The figures below are
-sign-off's on the grade's ECO, run R16 in a development build (the
-uncommitted state that became commit `8c399f7`, whose route stage adds the DRT-1231 retry), beside 1.1's from R14
-and R15 (`runs/r16_eco1_1g25.rst`).
+SLVT, and hold is repaired to 10 ps in the flow. The figures are
+sign-off's. The ECO databases of the release builds equal those of the
+development builds byte for byte (`sfa`: R17 and R19; grade: R16 and R18),
+so each figure holds for both; the run records give them
+(`runs/r16_eco1_1g25.rst`, `runs/r17_eco1_sfa.rst`,
+`runs/r18_release_1_2_attempt.rst`, `runs/r19_release_1_2.rst`).
 
-| figure | `sfa_1g25` 1.1 (R14) | `sfa_1g25` 1.2 (R16) |
-|---|---|---|
-| `snap_ready` setup at SS, from the mean | -18.3 ps | +24.5 ps (sign-off's reading) |
-| `snap_ready` setup at SS, from the reference register | +11.5 ps (sign-off's reading) | +54.2 ps |
-| setup WNS at SS, func and shift | +5.0 and +292.2 ps | +5.0 and +291.8 ps |
-| hold WNS at FF, func and shift | +2.1 and +2.1 ps | +10.0 and +10.0 ps |
-| `scan_en`, worst setup at SS and hold at FF | not timed | `core_clk` +1,821.1 and +50.5 ps, `ring_clk` +2,013.1 and +125.1 ps (`make enable-report`) |
-| cells added, resized, moved; nets rerouted | | 120, 2, 0; 282, of which 23 clock nets |
-| Vt shares | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,026 | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,146 |
-| leakage at TT | 0.7905 mW (macros 0.7734) | 0.7905 mW (macros 0.7734) |
-| power on the workload, TT | 66.0 mW | 66.0 mW |
-| static IR drop, VDD (estimate) | 1.47% | 1.47% |
-| clock pin slew at TT | 40.9 ps | 40.9 ps |
-| sign-off | `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_1g25_eco1: 30 passed` without `--release`, faults 7 of 7 (R16) |
+| figure | `sfa` 1.1 (R10) | `sfa` 1.2 (R17, R19) | `sfa_1g25` 1.1 (R14) | `sfa_1g25` 1.2 (R16, R18) |
+|---|---|---|---|---|
+| `snap_ready` setup at SS, from the mean | -6.5 ps | +40.5 ps (sign-off's reading) | -18.3 ps | +24.5 ps (sign-off's reading) |
+| `snap_ready` setup at SS, from the reference register | +24.1 ps (sign-off's reading) | +71.1 ps | +11.5 ps (sign-off's reading) | +54.2 ps |
+| setup WNS at SS, func and shift | +5.0 and +364.6 ps | +5.0 and +364.9 ps | +5.0 and +292.2 ps | +5.0 and +291.8 ps |
+| hold WNS at FF, func and shift | +2.8 and +2.8 ps | +8.7 and +8.7 ps | +2.1 and +2.1 ps | +10.0 and +10.0 ps |
+| `scan_en` into `core_clk`, worst setup at SS and hold at FF | not timed | +2,044.5 and +20.3 ps | not timed | +1,821.1 and +50.5 ps |
+| `scan_en` into `ring_clk`, worst setup at SS and hold at FF | not timed | +1,895.2 and +125.9 ps | not timed | +2,013.1 and +125.1 ps |
+| cells added, resized, moved; nets rerouted | | 106, 2, 0; 252, of which 20 clock nets | | 120, 2, 0; 282, of which 23 clock nets |
+| Vt shares | 96.4% RVT, 3.2% LVT, 0.4% SLVT of 52,102 | 96.4% RVT, 3.2% LVT, 0.4% SLVT of 52,208 | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,026 | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,146 |
+| leakage at TT | 0.7825 mW (macros 0.7734) | 0.7825 mW (macros 0.7734) | 0.7905 mW (macros 0.7734) | 0.7905 mW (macros 0.7734) |
+| power on the workload, TT | 58.7 mW | 58.7 mW | 66.0 mW | 66.0 mW |
+| static IR drop, VDD (estimate) | 1.32% | 1.32% | 1.47% | 1.47% |
+| clock pin slew at TT | 55.1 ps | 55.3 ps | 40.9 ps | 40.9 ps |
+| sign-off | `SIGNOFF PASS sfa: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_eco1: 31 passed` with `--release` at `72cc502` (R19), faults 7 of 7, record 16 of 16 | `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_1g25_eco1: 30 passed` without `--release` (R16); with `--release` at `33c0dfe`, `SIGNOFF FAIL` on the faults check alone (R18), fixed in `72cc502` |
 
-The ECO on `sfa` (R17, `runs/r17_eco1_sfa.rst`, the scripts of commit
-`a9ead9a` in a development build) gave `SIGNOFF PASS
-sfa_eco1: 30 passed` without `--release` (faults 6 of 6): `snap_ready`
-+40.5 ps at SS from the mean (1.1: -6.5 ps), hold at FF +8.7 ps in both
-modes (1.1: +2.8 ps), setup at SS +5.0 and +364.9 ps, `scan_en` into
-`core_clk` +2,044.5 ps setup at SS and +20.3 ps hold at FF, into `ring_clk`
-+1,895.2 and +125.9 ps, 106 cells added and 2 resized, 252 nets rerouted
-(20 clock nets), Vt shares and leakage unchanged (96.4/3.2/0.4%,
-0.7825 mW). Its first route stopped with DRT-1231, a pin without an access
-point on a net that kept its wires. Routed again in the same session it
-kept 98 markers, so the route stage now writes such pins to a file and
-stops, and make runs it once more with their nets among those that lose
-their wires.
+`sfa`'s first route stopped with DRT-1231, a pin without an access point
+on a net that kept its wires. The route stage writes such pins to a file
+and stops, and make runs it once more with their nets among those that
+lose their wires; R19 ran that pair end to end. The grade's route never
+stopped so.
 
 ## Status
 
-Release 1.2 is in progress: ECO 1 gave `SIGNOFF PASS sfa_1g25_eco1` (R16)
-and `SIGNOFF PASS sfa_eco1` (R17) on development builds, without
-`--release`. The release run from clean checkouts is open (section
-Release 1.2).
+Release 1.2's release commit is `72cc502`. `sfa`'s ECO is **signed off
+for release** there (`runs/r19_release_1_2.rst`): `make signoff ECO=eco1`
+in a fresh clone with no build folder rebuilt 1.1's final database byte
+for byte, ran the ECO's route twice as designed (the first run stopped on
+DRT-1231 and wrote the pin, the second routed its net too), came out equal
+to R17's database byte for byte, and gave `SIGNOFF PASS sfa_eco1: 31
+passed` with `--release` (faults 7 of 7, record 16 of 16) and 7 of 7 own
+checks with `check-frozen`, in 2 h 43 min with a peak of 25.3 GB in one
+process. The grade's release build at `72cc502` has not run. Its build at
+`33c0dfe` (R18, `runs/r18_release_1_2_attempt.rst`) rebuilt 1.1's final
+database byte for byte and the ECO equal to R16's, and passed every check
+but sign-off's faults check, where two faults of the frozen build were
+planted in the ECO's build because make passed `ECO=eco1` on to them;
+`72cc502` fixes their commands, and the faults check run from make on
+R18's build then caught 7 of 7. The frozen configurations were not run
+again, because both frozen final databases equal those that R15 signed
+off, byte for byte.
 
 Both grades of release 1.1 are **signed off for release** at commit `3a9863f`
 (`runs/r15_release_1_1.rst`). There, `make signoff GRADE=sfa_1g25` from a
@@ -152,15 +166,23 @@ Open:
 * Release 1.1's timer counts each output delay from the reference
   register's late, derated clock arrival, about 30 ps after the mean
   register arrival. Counted from the mean itself, `snap_ready` misses by
-  6.5 ps in `sfa` (R10) and by 18.3 ps in the grade (R14). ECO 1 fixes this
-  on development builds (+40.5 ps in R17, +24.5 ps in R16, from the mean).
+  6.5 ps in `sfa` (R10) and by 18.3 ps in the grade (R14). Release 1.2
+  fixes this: +40.5 ps from the mean in `sfa` (R19, signed off for
+  release) and +24.5 ps in the grade (R16 and R18, its release build
+  open).
 * ECO 1's route moves wires of nets whose pins did not change: 38 in R16
   and 35 in R17, 23 and 20 of them clock nets (the `core_clk` root and the
-  `ring_clk` tree), and nets at the setup floor. Holding every other net as fixed shapes kept
-  the clock nets but failed sign-off on corner spacing (R16's record).
-* ECO 1 has not been built from a clean checkout, and release 1.2 has no
-  release run. `sfa`'s hold at FF is 8.7 ps, under the 10 ps that the
-  flow aims for and over the 6 ps goal.
+  `ring_clk` tree), and nets at the setup floor. Three attempts did not
+  close it (R16's record): every other net held as special wiring kept the
+  clock nets but failed sign-off on corner spacing; nets near the ECO left
+  plain kept 1,470 markers; a route of the whole database after the held
+  route kept 76. No pending row can list it, since the locked list has
+  none.
+* The grade's release build at `72cc502` (`make signoff GRADE=sfa_1g25
+  ECO=eco1` from a fresh clone, about 2 h 25 min) has not run.
+* `sfa`'s hold at FF is 8.7 ps, under the 10 ps that the flow aims for and
+  over the 6 ps goal; the route's new wires moved the path that the repair
+  had left at 10.0 ps.
 * The 520 ps ingress budget of the grade rests on the channelizer's path
   also taking 65% of the faster period, which the top level must confirm.
 * The leakage stage's report prints "scan_en 1 at 889 ps" for the shift
