@@ -88,7 +88,8 @@ switching was timed nowhere. ECO 1 settles them on 1.1's final databases
 the mean, its shift mode leaves `scan_en` free at 200 MHz with a crossing
 bound between registers, `snap_ready`'s port buffer becomes a BUFx4f in
 SLVT, and hold is repaired to 10 ps in the flow. The figures are
-sign-off's. The ECO databases of the release builds equal those of the
+sign-off's, except the enable's paths (`make enable-report`, one corner a
+session) and the Vt shares (`make vt-share`). The ECO databases of the release builds equal those of the
 development builds byte for byte (`sfa`: R17 and R19; grade: R16 and R18),
 so each figure holds for both; the run records give them
 (`runs/r16_eco1_1g25.rst`, `runs/r17_eco1_sfa.rst`,
