@@ -13,11 +13,11 @@ for byte. The measured figures here are those of run R10, the final
 database of ``sfa`` with leakage recovered. The pins and the clock tree are
 the same as in R09, the first closed database. The 1.25 GHz grade has a
 section of its own, with the figures of run R14. Release 1.2 (commit
-``72cc502``) is ECO 1 on these databases: ``sfa``'s ECO was built from a
-clean checkout of that commit and signed off for release in run R19, and
-the grade's release build at that commit is still to run (its ECO, R16,
-was rebuilt byte for byte at an earlier commit in R18). The section
-Release 1.2 gives what it changes and its figures.
+``72cc502``) is ECO 1 on these databases. Both grades' ECOs were built
+from clean checkouts of that commit and signed off for release in run
+R19, which rebuilt the ECO databases of R17 (``sfa``) and R16 (the grade)
+byte for byte. The section Release 1.2 gives what it changes and its
+figures.
 
 Views
 -----
@@ -498,8 +498,8 @@ carries the measured offsets in each output delay.
 Each grade's ECO gives these margins from the mean register arrival, read
 in a session of one corner on the routed parasitics (``make
 output-report``; ``snap_ready`` also by sign-off, which reads the same
-figures). The grade's come from R18, whose ECO database equals R16's byte
-for byte, and ``sfa``'s from R17's database, which R19 rebuilt.
+figures). The grade's come from R18, whose ECO database equals R16's and
+R19's byte for byte, and ``sfa``'s from R17's database, which R19 rebuilt.
 
 .. list-table::
    :header-rows: 1

@@ -384,6 +384,6 @@ Draws of the recorded runs
    * - R18 (sfa_1g25 ECO 1, release build of ``33c0dfe``)
      - 30 of 30, 20 of 20 on control
      - one that the check proved equivalent itself
-   * - R19 (sfa ECO 1, release 1.2)
-     - 30 of 30, 20 of 20 on control
-     - one that the check proved equivalent itself
+   * - R19 (both grades' ECO 1, release 1.2 from clean checkouts)
+     - 30 of 30, 20 of 20 on control, in each grade
+     - one that the check proved equivalent itself, in each grade

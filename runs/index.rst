@@ -245,6 +245,18 @@ the tap cells; area is the standard-cell area.
      - 52,208
      - 7,620
 
+   * - R19
+     - ``59b3c13``
+     - release 1.2 from a clean checkout of ``72cc502``: ``sfa_1g25_eco1``
+       (``SIGNOFF PASS`` with ``--release``, databases equal to R16's)
+     - +5.0
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0
+     - 52,146
+     - 7,667
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -277,5 +289,5 @@ Records:
 * R18: the first release build of 1.2, the grade at ``33c0dfe``, whose
   faults check failed because two faults were planted in the ECO's build
   (r18_release_1_2_attempt).
-* R19: release 1.2 built from a clean checkout of its release commit
-  (r19_release_1_2).
+* R19: release 1.2 built from clean checkouts of its release commit, both
+  grades (r19_release_1_2).

@@ -16,7 +16,7 @@ The picture is `sfa`'s final database (R10) by unit, with the macros
 outlined and named (`make unit-image`). `doc/layout_units_1g25.png` is the
 grade's (R14), `doc/layout_routed.png` the routed GDS of R10, and
 `doc/layout_eco1_sfa.png` and `doc/layout_eco1_1g25.png` ECO 1 of each
-grade (R17 and R16, whose databases R19 and R18 rebuilt byte for byte) with
+grade (R17 and R16, whose databases R19 rebuilt byte for byte) with
 its new and resized cells marked (`make eco-image ECO=eco1`, with
 `GRADE=sfa_1g25` for the grade).
 
@@ -26,11 +26,14 @@ its new and resized cells marked (`make eco-image ECO=eco1`, with
 |---|---|---|
 | 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2` and two later ones); rebuilt byte for byte and signed off again at `5723d2d` (R13) and at `3a9863f` (R15) |
 | 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | **signed off for release at commit `3a9863f`** (R15: both grades from clean checkouts, `SIGNOFF PASS` with `--release`) |
-| 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | release commit `72cc502`: `sfa` **signed off for release** (R19: clean checkout, `SIGNOFF PASS sfa_eco1` with `--release`); `sfa_1g25`'s release build at `72cc502` not yet run (R18, the same build at `33c0dfe`: databases equal to R16's, `SIGNOFF FAIL` on the faults check alone, fixed in `72cc502`) |
+| 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | **signed off for release at commit `72cc502`** (R19: both grades from clean checkouts, `SIGNOFF PASS sfa_eco1` and `SIGNOFF PASS sfa_1g25_eco1` with `--release`) |
 
-Release 1.2's release commit is `72cc502`. Run R19 built `sfa`'s ECO
-there from a fresh clone with no build folder; the grade's release build at
-that commit is open (section Status).
+Release 1.2 is commit `72cc502`. Run R19 built both grades' ECOs there
+from fresh clones with no build folder, one after the other, and each gave
+`SIGNOFF PASS` with `--release` and passed its own checks. Both frozen
+final databases equal release 1.1's byte for byte, and both ECO databases
+equal those of the development builds (R17 and R16). Later commits change
+only records and documents.
 
 Release 1.1 is commit `3a9863f`. Run R15 built both grades there from
 fresh clones with no build folder, one after the other, and each gave
@@ -90,12 +93,12 @@ bound between registers, `snap_ready`'s port buffer becomes a BUFx4f in
 SLVT, and hold is repaired to 10 ps in the flow. The figures are
 sign-off's, except the enable's paths (`make enable-report`, one corner a
 session) and the Vt shares (`make vt-share`). The ECO databases of the release builds equal those of the
-development builds byte for byte (`sfa`: R17 and R19; grade: R16 and R18),
+development builds byte for byte (`sfa`: R17 and R19; grade: R16, R18 and R19),
 so each figure holds for both; the run records give them
 (`runs/r16_eco1_1g25.rst`, `runs/r17_eco1_sfa.rst`,
 `runs/r18_release_1_2_attempt.rst`, `runs/r19_release_1_2.rst`).
 
-| figure | `sfa` 1.1 (R10) | `sfa` 1.2 (R17, R19) | `sfa_1g25` 1.1 (R14) | `sfa_1g25` 1.2 (R16, R18) |
+| figure | `sfa` 1.1 (R10) | `sfa` 1.2 (R17, R19) | `sfa_1g25` 1.1 (R14) | `sfa_1g25` 1.2 (R16, R18, R19) |
 |---|---|---|---|---|
 | `snap_ready` setup at SS, from the mean | -6.5 ps | +40.5 ps (sign-off's reading) | -18.3 ps | +24.5 ps (sign-off's reading) |
 | `snap_ready` setup at SS, from the reference register | +24.1 ps (sign-off's reading) | +71.1 ps | +11.5 ps (sign-off's reading) | +54.2 ps |
@@ -109,7 +112,7 @@ so each figure holds for both; the run records give them
 | power on the workload, TT | 58.7 mW | 58.7 mW | 66.0 mW | 66.0 mW |
 | static IR drop, VDD (estimate) | 1.32% | 1.32% | 1.47% | 1.47% |
 | clock pin slew at TT | 55.1 ps | 55.3 ps | 40.9 ps | 40.9 ps |
-| sign-off | `SIGNOFF PASS sfa: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_eco1: 31 passed` with `--release` at `72cc502` (R19), faults 7 of 7, record 16 of 16 | `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_1g25_eco1: 30 passed` without `--release` (R16); with `--release` at `33c0dfe`, `SIGNOFF FAIL` on the faults check alone (R18), fixed in `72cc502` |
+| sign-off | `SIGNOFF PASS sfa: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_eco1: 31 passed` with `--release` at `72cc502` (R19), faults 7 of 7, record 16 of 16 | `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_1g25_eco1: 31 passed` with `--release` at `72cc502` (R19), faults 8 of 8, record 16 of 16 |
 
 `sfa`'s first route stopped with DRT-1231, a pin without an access point
 on a net that kept its wires. The route stage writes such pins to a file
@@ -119,23 +122,24 @@ stopped so.
 
 ## Status
 
-Release 1.2's release commit is `72cc502`. `sfa`'s ECO is **signed off
-for release** there (`runs/r19_release_1_2.rst`): `make signoff ECO=eco1`
-in a fresh clone with no build folder rebuilt 1.1's final database byte
-for byte, ran the ECO's route twice as designed (the first run stopped on
+Both grades of release 1.2 are **signed off for release** at commit
+`72cc502` (`runs/r19_release_1_2.rst`). There, `make signoff ECO=eco1` in
+a fresh clone with no build folder rebuilt 1.1's final database byte for
+byte, ran the ECO's route twice as designed (the first run stopped on
 DRT-1231 and wrote the pin, the second routed its net too), came out equal
 to R17's database byte for byte, and gave `SIGNOFF PASS sfa_eco1: 31
 passed` with `--release` (faults 7 of 7, record 16 of 16) and 7 of 7 own
 checks with `check-frozen`, in 2 h 43 min with a peak of 25.3 GB in one
-process. The grade's release build at `72cc502` has not run. Its build at
-`33c0dfe` (R18, `runs/r18_release_1_2_attempt.rst`) rebuilt 1.1's final
-database byte for byte and the ECO equal to R16's, and passed every check
-but sign-off's faults check, where two faults of the frozen build were
-planted in the ECO's build because make passed `ECO=eco1` on to them;
-`72cc502` fixes their commands, and the faults check run from make on
-R18's build then caught 7 of 7. The frozen configurations were not run
-again, because both frozen final databases equal those that R15 signed
-off, byte for byte.
+process. Then `make signoff GRADE=sfa_1g25 ECO=eco1`, in a second fresh
+clone of the same commit, rebuilt the grade's frozen database byte for
+byte and its ECO equal to R16's, and gave `SIGNOFF PASS sfa_1g25_eco1: 31
+passed` with `--release` (faults 8 of 8, record 16 of 16) and 8 of 8 own
+checks, in 2 h 31 min with a peak of 25.4 GB. The grade's first release
+build, at `33c0dfe` (R18, `runs/r18_release_1_2_attempt.rst`), had failed
+sign-off's faults check alone, because make passed `ECO=eco1` on to two
+faults of the frozen build; `72cc502` fixes their commands. The frozen
+configurations were not run again, because both frozen final databases
+equal those that R15 signed off, byte for byte.
 
 Both grades of release 1.1 are **signed off for release** at commit `3a9863f`
 (`runs/r15_release_1_1.rst`). There, `make signoff GRADE=sfa_1g25` from a
@@ -164,13 +168,6 @@ Open:
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
   889 ps; both grades are built with `N_HYP` = 1 (integration notes, Known
   limits).
-* Release 1.1's timer counts each output delay from the reference
-  register's late, derated clock arrival, about 30 ps after the mean
-  register arrival. Counted from the mean itself, `snap_ready` misses by
-  6.5 ps in `sfa` (R10) and by 18.3 ps in the grade (R14). Release 1.2
-  fixes this: +40.5 ps from the mean in `sfa` (R19, signed off for
-  release) and +24.5 ps in the grade (R16 and R18, its release build
-  open).
 * ECO 1's route moves wires of nets whose pins did not change: 38 in R16
   and 35 in R17, 23 and 20 of them clock nets (the `core_clk` root and the
   `ring_clk` tree), and nets at the setup floor. Three attempts did not
@@ -179,8 +176,6 @@ Open:
   plain kept 1,470 markers; a route of the whole database after the held
   route kept 76. No pending row can list it, since the locked list has
   none.
-* The grade's release build at `72cc502` (`make signoff GRADE=sfa_1g25
-  ECO=eco1` from a fresh clone, about 2 h 25 min) has not run.
 * `sfa`'s hold at FF is 8.7 ps, under the 10 ps that the flow aims for and
   over the 6 ps goal; the route's new wires moved the path that the repair
   had left at 10.0 ps.
