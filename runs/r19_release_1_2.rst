@@ -182,6 +182,14 @@ leakage 571, the frozen final stage 304, the ECO's route 1,200, its setup
 stage 116, its Vt swaps 117, its final stage 345, then the views,
 sign-off (959 s of checks and 172 s of faults) and the own checks.
 
+Sign-off was run once more with ``--release`` on the grade's build, after
+``signoff/pending`` gained the row ``rerouted-report`` (ECO 1's route also
+moves the wires of nets whose pins did not change, R16's record). Sign-off
+judges only rows keyed by its own checks, and the verdict was the same::
+
+    PASS  faults       8 of 8 items passed, 181 s
+    SIGNOFF PASS sfa_1g25_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
 Not run
 -------
 

@@ -174,8 +174,11 @@ Open:
   close it (R16's record): every other net held as special wiring kept the
   clock nets but failed sign-off on corner spacing; nets near the ECO left
   plain kept 1,470 markers; a route of the whole database after the held
-  route kept 76. No pending row can list it, since the locked list has
-  none.
+  route kept 76. It stands in `signoff/pending` under the project's own
+  key `rerouted-report`, with its best figure and cause. The row came
+  after the release commit. Sign-off judges only rows keyed by its own
+  checks, and `signoff run signoff/sfa_1g25_eco1.toml --release` on R19's
+  grade build with the row in place gave the same `SIGNOFF PASS`.
 * `sfa`'s hold at FF is 8.7 ps, under the 10 ps that the flow aims for and
   over the 6 ps goal; the route's new wires moved the path that the repair
   had left at 10.0 ps.
