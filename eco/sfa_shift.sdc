@@ -84,7 +84,8 @@ set_max_delay 889 -ignore_clock_latency -from $ring_cells -to $core_cells
 set_false_path -hold -from $ring_cells -to $core_cells
 
 # Asynchronous resets
-# Each reset pin is sampled by a three-flop synchronizer in its own domain.
+# Each reset pin is sampled by a three-flop synchronizer in its own domain,
+# and by a two-flop synchronizer in the other domain.
 # The pins take a zero input delay on their own clock only so that the timer
 # starts a path there. The wire to the first stage is bounded instead, and
 # it has no hold check.

@@ -14,14 +14,17 @@ export SDC_FILE      = $(SFA_ROOT)/flow/constraints/sfa_func.sdc
 export SFA_SDC_FUNC  = $(SFA_ROOT)/flow/constraints/sfa_func.sdc
 export SFA_SDC_SHIFT = $(SFA_ROOT)/flow/constraints/sfa_shift.sdc
 
-# The 1.25 GHz grade has its own constraints, and takes sfa's outline,
-# macros and pins from a file written from sfa's final database. Synthesis
-# keeps sfa's settings, so both grades start from the same netlist.
+# Both grades take the outline, macros and pins of release 1.0 from a file
+# written from sfa's final database of that release, so a later netlist
+# keeps the pins that the top level was given.
+export SFA_PIN_FILE  = $(SFA_ROOT)/flow/sfa.pins
+
+# The 1.25 GHz grade has its own constraints. Synthesis keeps sfa's
+# settings, so both grades start from the same netlist.
 ifeq ($(SFA_GRADE),sfa_1g25)
 export SDC_FILE      = $(SFA_ROOT)/flow/constraints/sfa_1g25_func.sdc
 export SFA_SDC_FUNC  = $(SFA_ROOT)/flow/constraints/sfa_1g25_func.sdc
 export SFA_SDC_SHIFT = $(SFA_ROOT)/flow/constraints/sfa_1g25_shift.sdc
-export SFA_PIN_FILE  = $(SFA_ROOT)/flow/sfa.pins
 export SFA_SCAN_EN_CYCLES = 6
 export SFA_MACRO_TAP_LOAD_WEIGHT = 2
 endif

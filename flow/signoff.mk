@@ -4,7 +4,10 @@
 VT_STAGE ?= final
 # The views are written first, because sign-off's faults check reads them.
 SIGNOFF_CHECKS := views-write signoff-run check-floorplan-final vt-share check-scan check-xprop \
-	check-views check-formal $(if $(GRADE_SUFFIX),check-pins) $(if $(ECO),check-frozen)
+	check-views check-formal check-pins
+# --release for a release; --record, in a run of its own, writes the
+# figures to runs/signoff.csv after a change that moves them.
+SIGNOFF_MODE ?= --release
 
 .PHONY: signoff signoff-run check-floorplan-final vt-share first-closed
 
@@ -18,7 +21,7 @@ signoff: backend
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/$(CONFIG).toml --release -j $(NUM_CORES) --out build/signoff/$(CONFIG)
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_MODE) -j $(NUM_CORES) --out build/signoff/$(CONFIG)
 
 # An ECO keeps the floorplan, so its check reads the frozen stages.
 check-floorplan-final:

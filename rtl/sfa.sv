@@ -48,6 +48,25 @@ module sfa
     .ready_rst (ring_ready_rst)
   );
 
+  // Each domain also samples the other domain's reset pin. A domain takes no
+  // copy from the other while that pin reads low, so nothing that the other
+  // domain held before its reset acted can cross, whichever pin is released
+  // first.
+  logic ring_up;
+  logic core_up;
+
+  sfa_sync u_ring_up_sync (
+    .clk (core_clk),
+    .d   (ring_rst_n),
+    .q   (ring_up)
+  );
+
+  sfa_sync u_core_up_sync (
+    .clk (ring_clk),
+    .d   (core_rst_n),
+    .q   (core_up)
+  );
+
   // Scan chains are stitched by the flow
   logic unused_scan;
 
@@ -274,6 +293,7 @@ module sfa
   sfa_core_regs u_core_regs (
     .clk            (core_clk),
     .rst            (core_rst),
+    .ring_up        (ring_up),
     .scan_en        (scan_en),
     .ring_settings  (ring_settings),
     .settings_req   (settings_req),
@@ -296,6 +316,7 @@ module sfa
     .clk            (ring_clk),
     .rst            (ring_rst),
     .ready_rst      (ring_ready_rst),
+    .core_up        (core_up),
     .scan_en        (scan_en),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),

@@ -3,12 +3,15 @@
 // Settings arrive from the ring as a held bus behind a toggle and are taken
 // up whenever a new toggle comes out of the synchronizer. The counters go the
 // other way in the same manner, copied again each time the ring acknowledges.
+// While the ring's reset pin reads low (ring_up low), the core takes no
+// settings and sends no counters.
 // The restart flag and the history count give every snapshot its K.
 module sfa_core_regs
   import sfa_pkg::*;
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          ring_up,
   input  logic          scan_en,
 
   input  sfa_settings_t ring_settings,
@@ -33,8 +36,11 @@ module sfa_core_regs
 
   // Settings copy from the ring
   // The acknowledge follows the request in reset too, so the ring never
-  // waits on this domain. A copy is only taken outside the reset, and
-  // refresh_req asks the ring for copies until one has been taken.
+  // waits on this domain. A copy is only taken outside the reset and while
+  // the ring's reset pin is high: the ring's request and bus are undefined
+  // until its own reset has acted, and the toggle that its reset makes is
+  // not a copy. refresh_req asks the ring for copies until one has been
+  // taken.
   logic settings_req_sync;
   logic settings_take;
   logic settings_clk;
@@ -48,7 +54,7 @@ module sfa_core_regs
   always_ff @(posedge clk)
     settings_ack <= settings_req_sync;
 
-  assign settings_take = settings_req_sync != settings_ack && !rst;
+  assign settings_take = settings_req_sync != settings_ack && !rst && ring_up;
 
   sfa_clock_gate u_settings_gate (
     .clk         (clk),
@@ -174,11 +180,13 @@ module sfa_core_regs
   assign snapshot_index = snapshots[6:0];
 
   // Counter copy to the ring
-  // The bus is loaded only at an edge where a new acknowledge has just come
-  // out of the synchronizer, which is always early in a ring cycle, so the
-  // ring never takes the bus while it changes. After a reset the first
-  // toggle may find the handshake idle without a new acknowledge, and it
-  // then resends the old bus unchanged.
+  // The bus is loaded only at a toggle, where the acknowledge of the last
+  // request has come out of the synchronizer, so the ring has taken the bus
+  // and never takes it while it changes. Outside a reset it is loaded at a
+  // toggle that follows a new acknowledge. In a reset, and while the ring's
+  // reset pin reads low, nothing is sent and ack_seen holds the opposite of
+  // the request, so the first toggle afterwards always loads the bus: the
+  // ring never receives a bus that was not loaded since the core's reset.
   logic counters_ack_sync;
   logic ack_seen;
   logic counters_toggle;
@@ -192,9 +200,9 @@ module sfa_core_regs
   );
 
   always_ff @(posedge clk)
-    ack_seen <= counters_ack_sync;
+    ack_seen <= rst || !ring_up ? !counters_req : counters_ack_sync;
 
-  assign counters_toggle = counters_ack_sync == counters_req && !rst;
+  assign counters_toggle = counters_ack_sync == counters_req && !rst && ring_up;
   assign counters_load   = counters_toggle && counters_ack_sync != ack_seen;
 
   always_ff @(posedge clk) begin

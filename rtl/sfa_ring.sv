@@ -11,6 +11,7 @@ module sfa_ring
   input  logic          clk,
   input  logic          rst,
   input  logic          ready_rst,
+  input  logic          core_up,
   input  logic          scan_en,
 
   input  logic [15:0]   ring_in_data,
@@ -300,7 +301,10 @@ module sfa_ring
 
   // Counter copies from the core
   // The acknowledge follows the request in reset too, so the core never
-  // waits on this domain. Copies are only taken outside the reset.
+  // waits on this domain. Copies are only taken outside the reset and while
+  // the core's reset pin is high (core_up): the toggle that the core's reset
+  // makes carries no counters, and at power-up the core's bus holds no value
+  // until the core loads it after its reset.
   logic counters_req_sync;
   logic counters_take;
   logic copies_clk;
@@ -314,7 +318,7 @@ module sfa_ring
   always_ff @(posedge clk)
     counters_ack <= counters_req_sync;
 
-  assign counters_take = counters_req_sync != counters_ack && !rst;
+  assign counters_take = counters_req_sync != counters_ack && !rst && core_up;
 
   sfa_clock_gate u_copies_gate (
     .clk         (clk),

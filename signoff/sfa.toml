@@ -59,6 +59,12 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1"]
 reason = "asynchronous reset pin into the three-flop sfa_reset_sync of ring_clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_up_sync.stage1", "u_ring_up_sync.stage1"]
+reason = "each reset pin is also taken by a two-flop sfa_sync of the other domain's clock, whose output only stops that domain's copies from the other while the pin is low"
+
 # Netlist structure
 [[allow]]
 what = "constant_output"

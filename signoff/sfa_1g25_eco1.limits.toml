@@ -11,7 +11,7 @@ top_layer = "M7"                     # signals on M1 to M7
 top_supply_layer = "M9"              # M8 and M9 carry the grid
 
 [power]
-# The specification's macro power at 1.125 GHz, scaled by 889/800
+# The specification's macro power at 1.125 GHz, raised by 12.5% (a little above 889/800)
 macro_mw = { fakeram7_256x256 = 2.8125, fakeram_256x64 = 1.125 }
 
 [timing]

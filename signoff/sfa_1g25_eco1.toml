@@ -60,6 +60,12 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1"]
 reason = "asynchronous reset pin into the three-flop sfa_reset_sync of ring_clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_up_sync.stage1", "u_ring_up_sync.stage1"]
+reason = "each reset pin is also taken by a two-flop sfa_sync of the other domain's clock, whose output only stops that domain's copies from the other while the pin is low"
+
 # Netlist structure
 [[allow]]
 what = "constant_output"
@@ -146,10 +152,3 @@ build = "make plant-fault GRADE=sfa_1g25 ECO=eco1 FAULT=moved-pin FAULT_STAGE=fi
 command = "make check-pins GRADE=sfa_1g25 ECO=eco1"
 says = "FAIL pins and macros"
 needs = ["build/sfa_1g25_eco1/final.odb"]
-
-[[fault]]
-name = "frozen-database"
-build = "make plant-fault GRADE=sfa_1g25 ECO= FAULT=moved-pin FAULT_STAGE=final"
-command = "make check-frozen GRADE=sfa_1g25 ECO=eco1"
-says = "FAIL frozen"
-needs = ["build/sfa_1g25/final.odb"]

@@ -60,6 +60,12 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1"]
 reason = "asynchronous reset pin into the three-flop sfa_reset_sync of ring_clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_up_sync.stage1", "u_ring_up_sync.stage1"]
+reason = "each reset pin is also taken by a two-flop sfa_sync of the other domain's clock, whose output only stops that domain's copies from the other while the pin is low"
+
 # Netlist structure
 [[allow]]
 what = "constant_output"
@@ -141,8 +147,8 @@ says = "sources /opt/signoff/sdc.tcl"
 needs = ["build/sfa_eco1/views/*"]
 
 [[fault]]
-name = "frozen-database"
-build = "make plant-fault ECO= FAULT=moved-pin FAULT_STAGE=final"
-command = "make check-frozen ECO=eco1"
-says = "FAIL frozen"
-needs = ["build/sfa/final.odb"]
+name = "pins-moved"
+build = "make plant-fault ECO=eco1 FAULT=moved-pin FAULT_STAGE=final"
+command = "make check-pins ECO=eco1"
+says = "FAIL pins and macros"
+needs = ["build/sfa_eco1/final.odb"]

@@ -73,7 +73,8 @@ set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
-# Each reset pin is sampled by a three-flop synchronizer in its own domain.
+# Each reset pin is sampled by a three-flop synchronizer in its own domain,
+# and by a two-flop synchronizer in the other domain.
 # The pins take a zero input delay on their own clock only so that the timer
 # starts a path there. The wire to the first stage is bounded instead, and
 # it has no hold check.
