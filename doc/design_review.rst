@@ -149,14 +149,18 @@ are described in the verification plan.
      - At power-up, with both resets at minimum length and the core released
        first, the core leaves reset while the ring's request toggle is still
        undefined, takes a copy of a held bus that was never written, and
-       raises ``snap_ready`` with undefined settings for up to 100 ns.
+       raises ``snap_ready`` with undefined settings. In either order the
+       ring can take the toggle that the core's reset makes and copy a
+       counter bus that the core never loaded.
      - serious
-     - No RTL fix. The interface requires the first reset after power-up to
-       release ``core_rst_n`` at least 5 ``ring_clk`` cycles after
-       ``ring_rst_n``. Lone resets after that are safe in any order.
-     - four-state netlist simulation (``make check-xprop``), which failed on
-       ``snap_ready`` before the rule and applies it now
-
+     - Each domain samples the other domain's reset pin with a two-flop
+       synchronizer and takes no copy from that domain while the pin reads
+       low. The core also sends no counters then, and its first toggle
+       afterwards always loads the bus. The pins may be released in either
+       order.
+     - four-state netlist simulation (``make check-xprop``): power-up in
+       both orders at the minimum lengths, with counter reads across the
+       release, which fails on the netlist without the fix
 
 ECO 1
 -----

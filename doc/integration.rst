@@ -266,19 +266,20 @@ Resets and power-up
 
 Each reset pin is asynchronous and is synchronized inside the block, so it
 may be driven from any source. Both clocks must run while their reset is
-asserted. The first reset after power-up must follow this order:
+asserted. At power-up, assert both pins, hold each low for at least 4 cycles
+of its own clock, and release them in either order. Each domain also
+samples the other domain's pin and takes no copy from that domain while the
+pin reads low, so no value that a domain held before its reset acted can
+cross (design review, SR-3). The four-state netlist simulation releases the
+pins in both orders at their minimum lengths. After power-up either reset
+may be asserted alone, at any time and in any order (interface
+specification, Resets).
 
-1. Start both clocks and assert ``core_rst_n`` and ``ring_rst_n`` together.
-2. Hold each low for at least 4 cycles of its own clock.
-3. Release ``ring_rst_n``.
-4. Release ``core_rst_n`` at least 5 ``ring_clk`` cycles (50 ns) later.
-
-Until the ring reset has acted, the ring's handshake registers hold no
-defined value. Released first, the core would copy settings that were never
-written and raise ``snap_ready`` with them for up to 100 ns (design review,
-SR-3). The four-state netlist simulation applies this order. After the
-first reset either reset may be asserted alone, at any time and in any order
-(interface specification, Resets).
+At power-up the synchronizers start undefined, so ``snap_ready``,
+``rpt_valid`` and ``ring_out_valid`` can be high, and complete transfers,
+until the third edge of their clock after the edge that first samples the
+pin low. The channelizer, the acquisition controller and the next ring node
+must ignore them until then.
 
 Programming
 -----------
@@ -479,8 +480,10 @@ SS in R14, about 30 ps after the mean.
      - 1.47% (10.3 mV) and 1.24% (8.7 mV)
 
 The IR drop is an estimate, with each 256x256 macro at 2.8125 mW and each
-256x64 macro at 1.125 mW, the 1.125 GHz figures scaled to 800 ps, fed at the
-M9 supply pins as for sfa. The top level adds its own drop.
+256x64 macro at 1.125 mW. These are the 1.125 GHz figures raised by 12.5%,
+a little above the ratio of the periods (889/800 gives 2.78 and 1.11 mW).
+They are fed at the M9 supply pins as for sfa. The top level adds its own
+drop.
 
 Release 1.2
 -----------

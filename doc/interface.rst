@@ -126,10 +126,11 @@ Ports
      - south
      - chain outputs
 
-Every output comes straight from a register. ``rpt_ready`` is the one input
-that is not captured first: it drives the load enable of the egress register
-and the FIFO pop directly, because a registered ready would either repeat a
-report or halve the egress rate.
+Every output comes straight from a register. Two inputs pass through logic
+before their registers. ``rpt_ready`` drives the load enable of the egress
+register and the FIFO pop directly, because a registered ready would either
+repeat a report or halve the egress rate. ``ring_in_valid`` feeds the node's
+flit count and its first-stage valid through a few gates.
 
 Timing
 ------
@@ -177,8 +178,10 @@ offered. The block takes elements at one a cycle while it has room, and
 
 * while a core reset is in force,
 * after a core reset, until the block holds a settings copy from the ring
-  (within 100 ns of the reset ending), and
-* while the ingress buffer is full.
+  (within 100 ns of the reset ending, or of the ring reset ending if that is
+  later), and
+* while the ingress buffer is full, which it is once it holds three
+  elements that the row pass cannot start yet.
 
 With the row pass free and elements offered back to back, the ingress takes
 one element a cycle while a row is read in, so a snapshot's 256 elements are
@@ -203,7 +206,9 @@ The ring runs on ``ring_clk``. A frame is three consecutive flits with
 ``ring_in_valid`` high: a header, the data's high half and its low half. Frames
 are separated by at least one cycle with ``ring_in_valid`` low. The node counts
 flits from each idle cycle, so it finds the next frame after a reset or a
-broken frame. Flits after the third of a run pass unchanged and are ignored.
+broken frame. A run whose first flit came before the domain left reset is
+ignored up to its next idle cycle. Flits after the third of a run pass
+unchanged and are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -218,11 +223,14 @@ broken frame. Flits after the third of a run pass unchanged and are ignored.
      - register index
 
 Every flit leaves on ``ring_out_*`` exactly two ``ring_clk`` cycles after it
-arrived, so the ring's timing does not depend on what the node does. A frame
+arrived (the next node samples it two edges after this node did), so the
+ring's timing does not depend on what the node does. A frame
 for another node passes unchanged. A read frame for this node leaves with its
 data flits replaced by the register's value, high half first. A write frame for
 this node writes the register when its third flit arrives, and passes
-unchanged. A frame that ends before its third flit writes nothing. A read of an
+unchanged. A frame that ends before its third flit writes nothing. A read
+frame for this node that ends after its second flit leaves with that flit
+replaced by the high half. A read of an
 unlisted index returns 0, and a write to it or to a counter is ignored.
 
 Registers
@@ -307,7 +315,7 @@ Registers
 Unused bits read 0. The counters wrap at 2^32 and are cleared only by a core
 reset. Their values are kept on ``core_clk`` and copied continuously into the
 ring domain by a handshake, so a read returns a counter value that was current
-at most 80 ns before the header flit arrived. After a core reset the copies
+at some time in the 80 ns before the header flit arrived. After a core reset the copies
 read 0 within that time.
 
 Settings cross to ``core_clk`` as a held bus behind a synchronized toggle. A
@@ -333,21 +341,22 @@ Resets
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - returns the ring's registers to their reset values and sends them to
-       the core, which takes them up at the next snapshot, so the engine stops
+       the core, which holds them within 100 ns of the ring domain leaving
+       reset and takes them up at the next snapshot, so the engine stops
        after the snapshot in flight. The ring's counter copies read 0 until the
        next copy arrives.
 
-The reset pins are asynchronous. Each domain samples its pin with a three-flop
-synchronizer, and its clock must run during the reset.
-
-At power-up the ring domain's handshake registers hold no defined value until
-the ring reset has acted, and the core would take a copy of a held bus that
-was never written. The first reset after power-up must therefore assert both
-pins together and release ``core_rst_n`` at least 5 ``ring_clk`` cycles after
-``ring_rst_n``. After that, either reset may be applied alone or together with
-the other, in any order, and at any point of a transfer between the clocks.
-The minimum lengths cover the synchronizer flush, one edge of every
-clock-gated bank, and the synchronizers of the crossing handshakes.
+The reset pins are asynchronous. Each domain samples its own pin with a
+three-flop synchronizer and the other domain's pin with a two-flop
+synchronizer, and its clock must run during the reset. While the other
+domain's pin reads low, a domain takes no settings or counter copy from it,
+so neither the toggle that a reset makes nor a value held before a reset
+acted crosses between the clocks. Either reset may therefore be applied alone
+or together with the other, in any order, at any point of a transfer between
+the clocks, and at power-up. After power-up the block's state is defined once
+both resets have been applied. The minimum lengths cover the synchronizer
+flush, one edge of every clock-gated bank, and the synchronizers of the
+crossing handshakes.
 
 ``snap_ready``, ``rpt_valid`` and ``ring_out_valid`` are cleared one edge before
 the rest of their domain enters reset and are released with it, so no port
@@ -356,6 +365,12 @@ The domain leaves reset at the third edge of its clock after the first edge
 that samples its pin high. A ring flit sampled at that edge or later is
 processed; earlier ones are dropped. ``snap_ready`` first rises once a settings
 copy has arrived, and ``rpt_valid`` when a report exists.
+
+At power-up the synchronizers start undefined, so ``snap_ready``,
+``rpt_valid`` and ``ring_out_valid`` can be high, and complete transfers,
+until the third edge of their clock after the edge that first samples the
+pin low. The channelizer, the acquisition controller and the next ring node
+must ignore them until then.
 
 Where requests meet
 -------------------
@@ -375,7 +390,8 @@ Where requests meet
    * - a copy with the enable at 0 and a snapshot start at the same edge
      - the snapshot starts with the history count as it was, and the next
        snapshot restarts the history
-   * - a detection into a FIFO holding 16 reports
+   * - a detection that meets a FIFO holding 16 reports, at the edge after
+       which an empty FIFO would show it on ``rpt_data``
      - the detection is dropped and counted, even if a report leaves at the
        same edge
    * - a flag on element 255 of a snapshot

@@ -84,11 +84,12 @@ it, in row order: element ``e`` is panel row ``e / 16`` and panel column
 
 * Between snapshots, an element without a flag is dropped. It is counted as a
   framing error only if the engine has taken a snapshot since it was last
-  enabled.
+  enabled or the core was last reset.
 * A flagged element in the middle of a snapshot ends that snapshot early. The
   missing elements are replaced by zeros, one framing error is counted, and the
-  flagged element starts the next snapshot. A flag on element 255 therefore
-  gives a snapshot whose last element is zero.
+  flagged element starts the next snapshot. The framing error is counted also
+  when the engine has been disabled since the snapshot started. A flag on
+  element 255 therefore gives a snapshot whose last element is zero.
 * While the engine is disabled, every element is accepted and dropped without
   counting, and a flagged element that has not yet been taken by the row pass
   is dropped too. A snapshot that the row pass has started always completes,
@@ -191,9 +192,11 @@ reset and by any settings copy in which the enable is 0 or the restart request
 is set: that sets a restart flag, and the next snapshot to start takes
 ``K = 0`` and clears the flag. The ring sets its restart request when the
 enable is written 0 and when the ring is reset, and clears it when a copy
-carries it, because a disable and a re-enable written close together can
-reach the core as one copy. Disabling and re-enabling between two snapshot
-starts therefore always restarts the history.
+carries it. At the rated clocks every write frame goes out in a copy of its
+own, so the core always holds a copy with the enable at 0 between a disable
+and a re-enable. The restart request guards other clock ratios, at which
+both writes could reach the core in one copy. Disabling and re-enabling
+between two snapshot starts therefore always restarts the history.
 
 Note that a window needs samples in two adjacent segments to give a nonzero
 ``D``, so the first eight snapshots after a restart always give a metric of
@@ -456,7 +459,9 @@ its own domain, whose output is the domain's synchronous reset, because
 ASAP7's scan flops have no asynchronous reset. The port handshake registers
 (``snap_ready``, ``rpt_valid``, ``ring_out_valid``) are already cleared by the
 second stage and are released with the rest. Single-bit crossings go through
-``sfa_sync``, a two-flop synchronizer.
+``sfa_sync``, a two-flop synchronizer. Each domain also samples the other
+domain's reset pin through an ``sfa_sync`` and takes no settings or counter
+copy from that domain while the pin reads low.
 
 Full scan uses 16 chains, 15 on ``core_clk`` and chain 15 on ``ring_clk``. The
 flow swaps flops for scan flops after floorplanning and stitches the chains by

@@ -9,6 +9,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 limit=${XPROP_TIMEOUT:-900}
 lengths=${XPROP_RESET_CYCLES:-4 7}
+orders=${XPROP_ORDERS:-ring core}
 
 fail() {
     echo "XPROP FAIL $*"
@@ -27,27 +28,35 @@ iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb "$here/xprop_tb.v" "$netlist" \
     "$root/tb/models/fakeram_256x64.sv" "$root/tb/models/fakeram7_256x256.sv" \
     "$cells"/*.v > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "iverilog failed, see $work/compile.log"; }
 
-# One run per reset length, side by side
+# One run per reset length and power-up order, side by side
 start=$(date +%s)
+runs=
 for cycles in $lengths; do
-    timeout "$limit" vvp -n "$work/xprop.vvp" +reset_cycles=$cycles > "$work/sim_$cycles.log" 2>&1 &
-    echo $! > "$work/sim_$cycles.pid"
+    for order in $orders; do
+        run=${cycles}_$order
+        timeout "$limit" vvp -n "$work/xprop.vvp" +reset_cycles=$cycles +order=$order \
+            > "$work/sim_$run.log" 2>&1 &
+        echo $! > "$work/sim_$run.pid"
+        runs="$runs $run"
+    done
 done
+[ -n "$runs" ] || fail "no runs in XPROP_RESET_CYCLES and XPROP_ORDERS"
 
 failed=0
-for cycles in $lengths; do
-    wait "$(cat "$work/sim_$cycles.pid")"
+for run in $runs; do
+    wait "$(cat "$work/sim_$run.pid")"
     status=$?
-    log=$work/sim_$cycles.log
+    log=$work/sim_$run.log
+    name="reset ${run%%_*} cycles, ${run#*_} first"
     grep -E "^XPROP (PASS|FAIL)" "$log"
     if [ $status -eq 124 ]; then
-        echo "XPROP FAIL reset $cycles cycles: simulation timed out after $limit s"; failed=1
+        echo "XPROP FAIL $name: simulation timed out after $limit s"; failed=1
     elif [ $status -ne 0 ]; then
-        echo "XPROP FAIL reset $cycles cycles: vvp exited with status $status, see $log"; failed=1
+        echo "XPROP FAIL $name: vvp exited with status $status, see $log"; failed=1
     elif grep -q "^XPROP FAIL" "$log"; then
         failed=1
     elif ! grep -q "^XPROP PASS" "$log"; then
-        echo "XPROP FAIL reset $cycles cycles: no result line in $log"; failed=1
+        echo "XPROP FAIL $name: no result line in $log"; failed=1
     fi
 done
 echo "four-state simulation took $(( $(date +%s) - start )) s"
