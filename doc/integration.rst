@@ -297,8 +297,13 @@ The node address is 0x01, so a write of 1 to ``ENABLE`` is the three flits
 0x8100, 0x0000 and 0x0001, and a read of ``REPORTS`` starts with the header
 0x0111. In simulation of the isolated and threshold-zero cases, beam 0 of
 the first snapshot was reported 631 ``core_clk`` cycles after the snapshot's
-first element, and with ``rpt_ready`` held high the snapshot's last beam
-follows 1,023 cycles later.
+first element, counted from the edge that takes the first element to the
+first edge that samples ``rpt_valid`` high with beam 0, at ``N_HYP`` = 1.
+With ``rpt_ready`` held high the snapshot's last beam follows 1,023 cycles
+later. The correlator's compare adds stages at larger ``N_HYP``, so beam 0
+comes 633, 634 and 635 cycles after the first element at ``N_HYP`` = 2, 3
+and 5. Throughput is the same at every ``N_HYP``, and the specification's
+Throughput section bounds beam 0 of every snapshot.
 
 Settings written while the engine runs apply from the next snapshot that
 starts after the core has taken them, within 100 ns of the write. Disabling

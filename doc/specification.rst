@@ -24,6 +24,16 @@ runs every cycle and the row pass needs about 580 cycles per snapshot. The
 workload run of the testbench measures this as ``FIGURE snapshot_cycles``, the
 mean interval in cycles between the first beams of consecutive snapshots.
 
+With ``THRESHOLD`` at 0 and ``rpt_ready`` held high, beam 0 of a snapshot is
+first sampled on ``rpt_valid`` 136 to 167 cycles after the edge that takes the
+snapshot's element 255, or exactly 1,024 cycles after beam 0 of the previous
+snapshot where that snapshot's column pass holds it back, whichever is later.
+The spread of 31 cycles is the column pass's wait for frame phase 0. A
+snapshot that a flag ends after ``k`` elements counts from the edge that
+takes the flag instead, plus ``495 - 32 * (k / 16) - k % 16`` cycles for its
+zeros and 16 more where ``k % 16`` is below 3. At ``N_HYP`` = 2, 3 and 5 every
+figure but the 1,024 cycles grows by 2, 3 and 4 cycles.
+
 Data flow
 ---------
 
