@@ -68,6 +68,44 @@ foreach endpoint $endpoints {
     puts [format "%s: %.1f ps" $endpoint [get_property [sta::find_pin $endpoint] slack_max]]
 }
 
+# Slew and capacitance
+# The repair's last route can leave a pin just over its slew or capacitance
+# limit once extracted. Its driver takes the next faster flavor, which keeps
+# the routing, unless it is a register or clock cell or hold would drop
+# under the floor.
+proc electrical_misses {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+/\S+|\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+foreach flavor {L SL} {
+    foreach pin [electrical_misses] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [$driver instance]]
+            set master [$inst getMaster]
+            if {[is_flop $master] || [[[$inst findITerm [get_property $driver lib_pin_name]] getNet] getSigType] eq "CLOCK"} continue
+            if {![regexp {_ASAP7_75t_(R|L)$} [$master getName] -> from] || ($from eq "L" && $flavor eq "L")} continue
+            $inst swapMaster [flavor_master $master $flavor]
+            if {[scene_slack fast min] < $hold_floor} {
+                $inst swapMaster $master
+                continue
+            }
+            lappend swaps [list [$inst getName] [[$inst getMaster] getName] [$master getName]]
+            puts "$pin: driver [$inst getName] [$master getName] -> [[$inst getMaster] getName]"
+        }
+    }
+}
+set misses [llength [electrical_misses]]
+puts "slew or capacitance misses left: $misses"
+
 set out [open $::build/5_4_vt.swaps w]
 foreach swap $swaps {
     puts $out [join $swap " "]
