@@ -32,6 +32,9 @@ ECO_TRIM_FLOOR ?= 10
 VT_HOLD_FLOOR ?= 5
 # Setup slack at SS that the swaps aim for on every endpoint (ps)
 VT_SETUP_TARGET ?= 5
+# Clock pin slew at TT above which a clock cell takes a faster flavor (ps),
+# 2 ps under sign-off's limit
+VT_CLOCK_SLEW_TARGET ?= 58
 # Floors of the leakage recovery (ps), the guard band between the flow's
 # extraction and sign-off's (floorplan notes, Routing and repair)
 LEAKAGE_SETUP_FLOOR ?= 5
@@ -72,7 +75,8 @@ eco: detail-route
 vt-plan: eco
 	$(STAGE) 5_4_vt_plan vt_plan $(BUILD)/5_3_eco.odb $(SCRIPTS)/backend.tcl $(SDCS) \
 		--env SFA_VT_HOLD_FLOOR=$(VT_HOLD_FLOOR) \
-		--env SFA_VT_SETUP_TARGET=$(VT_SETUP_TARGET) --output $(BUILD)/5_4_vt.swaps
+		--env SFA_VT_SETUP_TARGET=$(VT_SETUP_TARGET) --env SFA_VT_CLOCK_SLEW_TARGET=$(VT_CLOCK_SLEW_TARGET) \
+		--output $(BUILD)/5_4_vt.swaps
 
 vt: vt-plan
 	$(STAGE) 5_4_vt vt_apply $(BUILD)/5_3_eco.odb $(BUILD)/5_4_vt.swaps $(SCRIPTS)/backend.tcl $(SDCS) \

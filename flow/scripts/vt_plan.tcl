@@ -7,8 +7,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-load_clocked_stage 5_3_eco
-extract_routed 5_4_vt
+load_typical_stage 5_3_eco
+extract_routed 5_4_vt {slow fast typical}
 
 set hold_floor [expr {min($::env(SFA_VT_HOLD_FLOOR), [scene_slack fast min])}]
 puts [format "start: setup %.1f ps at SS, hold %.1f ps at FF, hold floor %.1f ps" \
@@ -18,6 +18,53 @@ proc flavor_master {master flavor} {
     regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem
     return [[ord::get_db] findMaster ${stem}$flavor]
 }
+
+# Clock pin slew at TT
+# Sign-off limits the slew at every clock pin at TT. A clock gate or buffer
+# whose load is spread out can pass that limit, so its flavor goes one step
+# faster, where hold at FF stays over the floor. The leakage stage keeps
+# clock cells as they are.
+set clock_slew_target $::env(SFA_VT_CLOCK_SLEW_TARGET)
+proc clock_slew_misses {target} {
+    set scene [sta::find_scene typical]
+    set drivers {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
+                }
+            }
+        }
+        if {$driver ne "" && $worst > $target} { lappend drivers [list $driver $worst] }
+    }
+    return $drivers
+}
+
+set swaps {}
+foreach flavor {L SL} {
+    foreach miss [clock_slew_misses $clock_slew_target] {
+        lassign $miss inst slew
+        set master [$inst getMaster]
+        if {![regexp {_ASAP7_75t_(R|L)$} [$master getName] -> from] || ($from eq "L" && $flavor eq "L")} continue
+        $inst swapMaster [flavor_master $master $flavor]
+        if {[scene_slack fast min] < $hold_floor} {
+            $inst swapMaster $master
+            continue
+        }
+        lappend swaps [list [$inst getName] [[$inst getMaster] getName] [$master getName]]
+        puts [format "clock slew %.1f ps at TT: [$inst getName] [$master getName] -> [[$inst getMaster] getName]" $slew]
+    }
+}
+puts [format "clock nets over %.1f ps at TT: %d" $clock_slew_target [llength [clock_slew_misses $clock_slew_target]]]
 
 # Data-path cells of the worst path to an endpoint, longest delay first.
 # Registers and clock cells keep their flavor.
@@ -47,7 +94,6 @@ proc path_cells {path_end} {
 set target $::env(SFA_VT_SETUP_TARGET)
 # A swap invalidates the paths found before it, so each endpoint's path is
 # found again when its turn comes.
-set swaps {}
 set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 1000 \
                                   -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
     get_full_name [get_property $path_end endpoint]
