@@ -20,33 +20,28 @@ proc flavor_master {master flavor} {
 }
 
 # Clock pin slew at TT
-# Sign-off limits the slew at every clock pin at TT. A clock gate or buffer
-# whose load is spread out can pass that limit, so its flavor goes one step
-# faster, where hold at FF stays over the floor. The leakage stage keeps
-# clock cells as they are.
+# Sign-off limits the slew at every register clock pin at TT. A clock gate
+# or buffer whose registers are spread out can pass that limit, so it goes
+# one flavor faster, where hold at FF stays over the floor. The leakage
+# stage keeps clock cells as they are.
 set clock_slew_target $::env(SFA_VT_CLOCK_SLEW_TARGET)
 proc clock_slew_misses {target} {
     set scene [sta::find_scene typical]
-    set drivers {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                continue
-            }
-            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            foreach vertex [$pin vertices] {
-                foreach edge {rise fall} {
-                    set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
-                }
+    set worst [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew 0.0
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
             }
         }
-        if {$driver ne "" && $worst > $target} { lappend drivers [list $driver $worst] }
+        if {$slew <= $target} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [$driver instance]]
+            if {![dict exists $worst $inst] || [dict get $worst $inst] < $slew} { dict set worst $inst $slew }
+        }
     }
-    return $drivers
+    return [lmap {inst slew} $worst {list $inst $slew}]
 }
 
 set swaps {}
