@@ -4,9 +4,9 @@
 # each grade, and the ECO configurations' lock check. CI runs this through
 # .ci/run.
 
-CI_STEPS := ci-model ci-signoff ci-formal ci-flow ci-grade ci-eco
+CI_STEPS := ci-model ci-signoff ci-formal ci-flow ci-pins ci-grade ci-eco
 
-.PHONY: ci ci-model ci-signoff ci-formal ci-grade ci-eco
+.PHONY: ci ci-model ci-signoff ci-formal ci-pins ci-grade ci-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -25,6 +25,10 @@ ci-formal: check-formal check-formal-fault
 
 ci-signoff:
 	signoff run signoff/sfa.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/sfa.ci
+
+# sfa's placed pins against the pin file
+ci-pins:
+	$(MAKE) --no-print-directory check-pins PINS_STAGE=3_2_scan_stitch
 
 # The 1.25 GHz grade's design description and constraints, its placement
 # with the early check, and its pins against sfa's

@@ -220,22 +220,27 @@ The test command, which CI runs through `.ci/run`, is
 It checks the committed test cases against the reference model, runs
 `signoff run signoff/sfa.toml --only lock,design,bench,coverage,mutants`,
 runs the formal proof of the ingress survivor, and takes both grades through
-synthesis and global placement with the early sign-off check and the
-floorplan check, the grade also with its pin check. Every flow target takes
+synthesis and global placement with the early sign-off check, the
+floorplan check and the pin check. Every flow target takes
 `GRADE=sfa_1g25` for the 1.25 GHz grade, which builds into `build/sfa_1g25`
 and `build/flow_1g25`. `make flow` runs the physical flow through detailed
 placement, `make backend` continues through the clock tree, routing, the
 repair, the Vt stage and the leakage recovery on the routed database to the GDS, `make views` writes the hand-off
 views, and `make signoff` rebuilds everything and runs the sign-off tool
-and the project's own checks, `make signoff GRADE=sfa_1g25` those of the
-grade. `make report` and `make image` give a stage's
-timing and picture. `ECO=eco1` on any of these targets works on ECO 1
-instead, in `build/sfa_eco1` or `build/sfa_1g25_eco1`: `make backend
-ECO=eco1` builds the frozen design first and then the ECO, `make signoff
-GRADE=sfa_1g25 ECO=eco1` adds `signoff/sfa_1g25_eco1.toml` and the own
-checks, `make check-frozen ECO=eco1` compares the frozen database with
-release 1.1's checksum, and `make enable-report`, `output-report`,
-`rerouted-report` and `eco-image` report on the ECO's database. Sign-off's `faults` check plants one deliberate fault of
+with `--release` and the project's own checks, `make signoff
+GRADE=sfa_1g25` those of the grade. After a change that moves the
+figures, `SIGNOFF_MODE=--record` makes that sign-off run write them to
+`runs/signoff.csv` instead, and a `--release` run follows once the file is
+committed. `make report` and `make image` give a stage's timing and
+picture. `ECO=eco1` on any of these targets works on ECO 1 instead, in
+`build/sfa_eco1` or `build/sfa_1g25_eco1`: `make backend ECO=eco1` builds
+the base design first and then the ECO, `make signoff GRADE=sfa_1g25
+ECO=eco1` adds `signoff/sfa_1g25_eco1.toml` and the own checks, and `make
+enable-report`, `output-report`, `rerouted-report` and `eco-image` report
+on the ECO's database. `make check-frozen ECO=eco1` compares the base
+database with release 1.1's checksum (`eco/frozen.md5`). It passes only on
+the RTL of release 1.2 and earlier, so it is run at `72cc502` and is no
+longer part of `make signoff`. Sign-off's `faults` check plants one deliberate fault of
 each of the project's own checks in a copy of the build and expects the check
 to fail (`[[fault]]` in `signoff/sfa.toml`). The scan fault is planted only
 with `--release`, because the clean scan run takes about three minutes.
