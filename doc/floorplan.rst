@@ -333,7 +333,15 @@ with less than 5 ps of setup slack at SS on the extracted parasitics, the
 cells of its worst path are made SLVT, longest delay first, until the
 endpoint reaches 5 ps, as long as the hold slack at FF stays above 5 ps. In
 R08 these were five hold buffers on the ingress paths. Once the surplus hold
-buffers are gone, it normally has nothing to do.
+buffers are gone, it normally has nothing to do. The same stage mends two
+misses that the repair's last route can leave. A pin over its slew or
+capacitance limit at SS gets a faster driver, and a clock gate or buffer
+whose register clock pins pass 58 ps at TT, 2 ps under sign-off's limit,
+goes one flavor faster (``VT_CLOCK_SLEW_TARGET``). Registers keep their
+flavor, and hold at FF must stay above the floor. In R20 these were one
+NAND2x1 in the grade (323.3 ps against 320 ps) and the ICGx5 clone that
+clocks 27 registers of the column FFT's first twiddle stage in ``sfa``
+(62.9 ps, then 56.9 ps).
 
 The second recovers leakage. Every LVT and SLVT cell outside the registers
 and the clock tree is a candidate, and the cells move one flavour step at a
@@ -473,13 +481,15 @@ against the macro's own miss.
 ECO 1
 -----
 
-Release 1.2 is ECO 1 on the final databases of release 1.1, one for each
-grade. The frozen design's RTL, scripts and constraints are unchanged, so
-``make backend`` still builds 1.1's databases byte for byte, and
-``make backend ECO=eco1`` then runs the ECO on them into
-``build/sfa_eco1`` or ``build/sfa_1g25_eco1``. Its constraints and scripts
-are in ``eco/``. ``make check-frozen ECO=eco1`` compares the frozen final
-database with 1.1's checksum in ``eco/frozen.md5``.
+ECO 1 runs on the base design's final database, one for each grade.
+``make backend`` builds the base design from the current RTL, and
+``make backend ECO=eco1`` then runs the ECO on it into ``build/sfa_eco1``
+or ``build/sfa_1g25_eco1``. Its constraints and scripts are in ``eco/``.
+Release 1.2 was ECO 1 on the final databases of release 1.1. Release 1.3
+runs the same stages on the layouts of the RTL with the power-up fix, so
+``make check-frozen ECO=eco1``, which compares the base database with
+1.1's checksum in ``eco/frozen.md5``, passes only at ``72cc502`` and
+earlier.
 
 The ECO's constraints differ from the frozen ones in two places. Every
 output's ``-max`` delay gains the reference register's late-minus-mean clock

@@ -490,6 +490,42 @@ a little above the ratio of the periods (889/800 gives 2.78 and 1.11 mW).
 They are fed at the M9 supply pins as for sfa. The top level adds its own
 drop.
 
+Release 1.3
+-----------
+
+Release 1.3 carries the power-up fix (design review, SR-3), so both grades
+were laid out anew from the RTL (R20) in release 1.0's outline, macros and
+pins, and ECO 1's stages ran on those layouts. The pins, the outline, the
+macros and the port budgets are unchanged. The clock tree is new, and the
+top level should balance to these figures, read by sign-off on R20's
+final databases (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sfa``
+     - ``sfa_1g25``
+   * - ``core_clk`` mean register arrival, SS and FF
+     - 415.3 and 231.5
+     - 410.3 and 227.9
+   * - ``ring_clk`` mean register arrival, SS and FF
+     - 147.4 and 77.8
+     - 148.1 and 78.4
+   * - ``core_clk`` skew between registers, SS
+     - 77.4
+     - 113.8
+   * - port registers from the mean, SS (limit 5% of the period)
+     - 14.3
+     - 30.7
+   * - clock pin slew at TT, registers
+     - 56.9
+     - 42.6
+
+The other figures of this page that name a run come from the layouts of
+releases 1.1 and 1.2 (R10, R14, R16, R17). Release 1.3's timing, power and
+Vt figures are in the README's Targets table and R20's record.
+
 Release 1.2
 -----------
 

@@ -390,3 +390,6 @@ Draws of the recorded runs
    * - R19 (both grades' ECO 1, release 1.2 from clean checkouts)
      - 30 of 30, 20 of 20 on control, in each grade
      - one that the check proved equivalent itself, in each grade
+   * - R20 (both grades laid out anew with the power-up fix, release 1.3)
+     - 30 of 30, 20 of 20 on control, in each grade
+     - one that the check proved equivalent itself, in each grade

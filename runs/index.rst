@@ -257,6 +257,32 @@ the tap cells; area is the standard-cell area.
      - 52,146
      - 7,667
 
+   * - R20
+     - ``68e2771``
+     - release 1.3, laid out anew with the power-up fix, continued at
+       ``d0484a3``: ``sfa_eco1`` (``SIGNOFF PASS`` with ``--release`` at
+       ``2944ea3``)
+     - +5.0
+     - 0
+     - +9.2 ps at FF
+     - 0
+     - 0
+     - 51,952
+     - 7,597
+
+   * - R20
+     - ``68e2771``
+     - release 1.3, laid out anew with the power-up fix, continued at
+       ``2f6f469``: ``sfa_1g25_eco1`` (``SIGNOFF PASS`` with ``--release``
+       at ``1f6aeea``)
+     - +5.0
+     - 0
+     - +9.3 ps at FF
+     - 0
+     - 0
+     - 52,270
+     - 7,673
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -291,3 +317,6 @@ Records:
   (r18_release_1_2_attempt).
 * R19: release 1.2 built from clean checkouts of its release commit, both
   grades (r19_release_1_2).
+* R20: release 1.3, both grades laid out with the power-up fix, the two
+  faults of the flow that stopped the first builds, and the release
+  sign-off (r20_release_1_3).

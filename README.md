@@ -12,185 +12,165 @@ placement and pin list: `sfa` at 1.125 GHz and `sfa_1g25` at 1.25 GHz.
 
 ![Layout by unit](doc/layout_units.png)
 
-The picture is `sfa`'s final database (R10) by unit, with the macros
-outlined and named (`make unit-image`). `doc/layout_units_1g25.png` is the
-grade's (R14), `doc/layout_routed.png` the routed GDS of R10, and
-`doc/layout_eco1_sfa.png` and `doc/layout_eco1_1g25.png` ECO 1 of each
-grade (R17 and R16, whose databases R19 rebuilt byte for byte) with
-its new and resized cells marked (`make eco-image ECO=eco1`, with
-`GRADE=sfa_1g25` for the grade).
+The picture is `sfa`'s final database of release 1.3 (R20) by unit, with the
+macros outlined and named (`make unit-image ECO=eco1`).
+`doc/layout_units_1g25.png` is the grade's, and `doc/layout_eco1_sfa.png`
+and `doc/layout_eco1_1g25.png` mark the cells that ECO 1's stages added or
+resized in each grade (`make eco-image ECO=eco1`, with `GRADE=sfa_1g25` for
+the grade). `doc/layout_routed.png` is the routed GDS of release 1.0 (R10).
 
 ## Releases
 
 | release | content | state |
 |---|---|---|
-| 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2` and two later ones); rebuilt byte for byte and signed off again at `5723d2d` (R13) and at `3a9863f` (R15) |
-| 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | **signed off for release at commit `3a9863f`** (R15: both grades from clean checkouts, `SIGNOFF PASS` with `--release`) |
-| 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | **signed off for release at commit `72cc502`** (R19: both grades from clean checkouts, `SIGNOFF PASS sfa_eco1` and `SIGNOFF PASS sfa_1g25_eco1` with `--release`) |
+| 1.0 | `sfa`, 889 ps | signed off for release (R11, commit `cd3f0d2`); rebuilt byte for byte and signed off again at `5723d2d` (R13) and `3a9863f` (R15) |
+| 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | signed off for release at commit `3a9863f` (R15) |
+| 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | signed off for release at commit `72cc502` (R19) |
+| 1.3 | the power-up fix (design review SR-3): each clock domain takes no copy from the other while the other's reset pin is low, so the reset pins may be released in either order; both grades laid out anew in 1.0's outline and pins, with ECO 1's stages | **signed off for release at commit `2944ea3`** (R20: both grades, `SIGNOFF PASS sfa_eco1` and `SIGNOFF PASS sfa_1g25_eco1` with `--release`) |
 
-Release 1.2 is commit `72cc502`. Run R19 built both grades' ECOs there
-from fresh clones with no build folder, one after the other, and each gave
-`SIGNOFF PASS` with `--release` and passed its own checks. Both frozen
-final databases equal release 1.1's byte for byte, and both ECO databases
-equal those of the development builds (R17 and R16). Later commits change
-only records and documents.
+Release 1.3 is commit `2944ea3`. Its RTL changed at `68e2771`, so run R20
+laid out both grades anew in fresh clones with no build folder, at 8
+threads each, side by side on one machine: the flow through the leakage
+stage, then ECO 1's stages on that database, the views, sign-off and the
+own checks (`make signoff ECO=eco1`, with `GRADE=sfa_1g25` for the grade).
+Two faults of the flow stopped the first builds, and the Vt stage now
+mends both (`2f6f469`, `d0484a3`). The grade's leakage stage stopped on
+one slew miss that the routed repair had left, and `sfa` failed sign-off's
+clock pin slew at TT (62.9 ps against 60) behind one clock gate clone.
+Each build then went on from the stage whose inputs had changed, and a
+`--record` run wrote its figures to `runs/signoff.csv`.
+`signoff run signoff/sfa_1g25_eco1.toml --release` at `1f6aeea` and
+`signoff run signoff/sfa_eco1.toml --release` at `2944ea3` then gave
+`SIGNOFF PASS` on the two builds, and the own checks passed. Commits
+after `d0484a3` change no input of a stage, and the grade's Vt stage, run
+again at `d0484a3`, gave the same swap list and left every database as it
+was. Later commits change only records and documents. Release 1.3 has not
+yet been rebuilt in one run from a clean checkout of `2944ea3`, as
+releases 1.1 and 1.2 were.
 
-Release 1.1 is commit `3a9863f`. Run R15 built both grades there from
-fresh clones with no build folder, one after the other, and each gave
-`SIGNOFF PASS` with `--release` and passed its own checks. Every database
-of the grade equals R14's byte for byte, and `sfa`'s final database equals
-R10's. Later commits change only records and documents. The RTL is frozen
-at commit `59b3c13` for both grades; a later RTL change needs a reason from
-a report, a review or a failing test.
+Releases 1.0 to 1.2 carry the RTL before the power-up fix, which needs the
+core reset released at least 5 ring cycles after the ring reset at
+power-up. Their run records give their figures (R11 to R19), and
+`make check-frozen ECO=eco1` at `72cc502` compares a rebuild with release
+1.1's databases.
 
 ## Targets
 
 Timing figures are sign-off's, on extracted parasitics with 5% OCV, and
 paths that touch the SRAM macros are estimates because the macros have a
-typical view only. `sfa`'s figures come from run R10 (flow `9692515`),
-which R11, R13 and R15 rebuilt byte for byte; the grade's come from run R14
-(flow `d1fc3c1`), which R15 rebuilt byte for byte at the release commit.
-`runs/signoff.csv` holds both grades' recorded figures.
+typical view only. They come from the ECO databases of run R20, the
+product of release 1.3 (`runs/r20_release_1_3.rst`). `runs/signoff.csv`
+holds the recorded figures.
 
-| target | specification | `sfa` (R10) | `sfa_1g25` (R14) | status |
+| target | specification | `sfa` (R20) | `sfa_1g25` (R20) | status |
 |---|---|---|---|---|
 | throughput | one snapshot per 1,024 cycles | 1,024 cycles (`FIGURE snapshot_cycles`) | the same RTL and bench | met |
-| bit-exact with the model | every beam, every report | 12 bench runs pass on the RTL and the routed netlist | the same, on the grade's netlist | met |
-| setup at SS | met with 5% OCV, 27 ps uncertainty | +5.0 ps at 889 ps, shift mode +364.6 ps, TNS 0 | +5.0 ps at 800 ps, shift mode +292.2 ps, TNS 0 | met |
-| setup at FF | met | +161.6 ps | +136.3 ps | met |
-| hold at SS and FF | met with 8 ps uncertainty | +20.4 ps at SS, +2.8 ps at FF, both modes | +26.9 ps at SS, +2.1 ps at FF, both modes | met |
-| port registers | within 5% of the period of the mean arrival | 22.5 ps at SS (limit 44.45) | 23.9 ps at SS (limit 40.0) | met |
-| `snap_ready` | 578 / 520 ps outside | +24.1 ps | +11.5 ps | met |
-| clock pin slew at TT | at most 60 ps (sign-off) | 55.1 ps | 40.9 ps | met |
-| placed cells | about 50,000 | 52,139 without taps and fill, `N_HYP` = 1 | 52,063 | met |
-| utilization at start | 54% | 54.02% at floorplan | 54.02% (same netlist and outline) | met |
-| outline | 2:1, from 54% at RTL freeze | core 270.54 x 135.27 um, die 272.70 x 137.43 um | equal to `sfa`'s, with every pin and macro (`make check-pins`) | fixed |
-| SLVT share, final | at most 28% of cells | 0.4% | 2.0% | met |
-| RVT share, final | at least 35% of cells | 96.4% | 93.6% | met |
-| Vt shares, first closed database | recorded | R09: 86.0% RVT, 3.4% LVT, 10.7% SLVT of 52,345 | R14 (`5_4_vt`): 85.4% RVT, 4.0% LVT, 10.6% SLVT of 52,026 | recorded |
-| leakage at TT, first closed database | recorded | R09: 0.8305 mW (macros 0.7734, RVT 0.0055, LVT 0.0022, SLVT 0.0494) | 0.8302 mW (macros 0.7734, RVT 0.0056, LVT 0.0025, SLVT 0.0488) | recorded |
-| Vt shares, final database | recorded | 96.4% RVT, 3.2% LVT, 0.4% SLVT of 52,102 | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,026 | recorded |
-| leakage at TT, final database | recorded | 0.7825 mW (macros 0.7734, RVT 0.0061, LVT 0.0015, SLVT 0.0016) | 0.7905 mW (macros 0.7734, RVT 0.0060, LVT 0.0021, SLVT 0.0089) | recorded |
-| power on the workload, TT | recorded | 58.7 mW | 66.0 mW (first closed 66.4 mW) | recorded |
-| static IR drop | within 3% per rail | 1.32% (9.2 mV); an estimate, macros at 2.5 and 1.0 mW | 1.47% (10.3 mV); an estimate, macros at 2.8125 and 1.125 mW | met |
+| bit-exact with the model | every beam, every report | the bench's 16 runs pass on the RTL, and on the synthesized and final netlists from random starts (sign-off's `gatesim`) | the same, on the grade's netlists | met |
+| setup at SS | met with 5% OCV, 27 ps uncertainty | +5.0 ps at 889 ps, shift mode +347.4 ps, TNS 0 | +5.0 ps at 800 ps, shift mode +263.3 ps, TNS 0 | met |
+| setup at FF | met | +154.8 ps | +135.6 ps | met |
+| hold at SS and FF | met with 8 ps uncertainty | +29.7 ps at SS, +9.2 ps at FF, both modes | +10.5 ps at SS, +9.3 ps at FF, both modes | met |
+| port registers | within 5% of the period of the mean arrival | 14.3 ps at SS (limit 44.45) | 30.7 ps at SS (limit 40.0) | met |
+| `snap_ready` | 578 / 520 ps outside, from the mean arrival | +25.7 ps at SS | +25.5 ps at SS (`make output-report`) | met |
+| clock pin slew at TT | at most 60 ps (sign-off) | 56.9 ps | 42.6 ps | met |
+| placed cells | about 50,000 | 51,989 (51,907 synthesized), `N_HYP` = 1 | 52,307 (52,217 synthesized), `N_HYP` = 1 | met |
+| utilization at start | 54% | 53.99% at floorplan, in release 1.0's outline | 53.99% at floorplan (same netlist and outline) | met |
+| outline | 2:1, from 54% at RTL freeze | core 270.54 x 135.27 um, die 272.70 x 137.43 um, with release 1.0's pins and macros (`make check-pins`) | equal to `sfa`'s | fixed |
+| SLVT share, final | at most 28% of cells | 0.5% | 1.9% | met |
+| RVT share, final | at least 35% of cells | 96.5% | 93.7% | met |
+| Vt shares, first closed database (`5_4_vt`) | recorded | 85.7% RVT, 3.4% LVT, 10.9% SLVT of 51,870 | 85.5% RVT, 3.8% LVT, 10.7% SLVT of 52,180 | recorded |
+| leakage at TT, first closed database | recorded | 0.8310 mW (macros 0.7734) | 0.8307 mW (macros 0.7734) | recorded |
+| Vt shares, final database | recorded | 96.5% RVT, 3.0% LVT, 0.5% SLVT of 51,952 | 93.7% RVT, 4.4% LVT, 1.9% SLVT of 52,270 | recorded |
+| leakage at TT, final database | recorded | 0.7832 mW (macros 0.7734, RVT 0.0060, LVT 0.0014, SLVT 0.0023) | 0.7904 mW (macros 0.7734, RVT 0.0060, LVT 0.0021, SLVT 0.0089) | recorded |
+| power on the workload, TT | recorded | 58.4 mW | 65.9 mW | recorded |
+| static IR drop | within 3% per rail | 1.27% (8.9 mV); an estimate, macros at 2.5 and 1.0 mW | 1.42% (9.9 mV); an estimate, macros at 2.8125 and 1.125 mW | met |
 | routing | no overflow, no marker | overflow 0, 0 markers, 0 DRC violations | the same | met |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | met |
-| mutants | every mutant caught | R10, R11, R13, R15: 30 of 30, one proved equivalent by the check; a clean rebuild of `00c6537` drew survivor 102, which `make check-formal` proves invisible | R14, R15: 30 of 30, one proved equivalent by the check | met |
-| sign-off | `SIGNOFF PASS` | R15 (`3a9863f`, clean checkout): `SIGNOFF PASS sfa: 30 passed` with `--release` (faults 6 of 6, record 16 of 16), 6 of 6 own checks | R15 (`3a9863f`, clean checkout): `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (faults 7 of 7, record 16 of 16), 7 of 7 own checks | met |
-| clean build | `make signoff` from a clean checkout | R15: 1 h 59 min, 24.4 GB peak in one process | R15: 1 h 56 min, 24.1 GB peak in one process | recorded |
+| mutants | every mutant caught | 30 of 30 and 20 of 20 on control, one more proved equivalent by the check | the same | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS sfa_eco1: 31 passed` with `--release` (faults 7 of 7, record 16 of 16), 9 of 9 own checks | `SIGNOFF PASS sfa_1g25_eco1: 31 passed` with `--release` (faults 7 of 7, record 16 of 16), 9 of 9 own checks | met |
 
-## Release 1.2 (ECO 1)
+## ECO 1 stages
 
-Release 1.1 handed three things to the top level. Its timer read each
+Release 1.1 handed three things to the top level: its timer read each
 output delay from the reference register's late clock arrival, about 30 ps
-after the mean register arrival from which the budgets count, so counted
-from the mean `snap_ready` missed by 6.5 ps in `sfa` (R10) and by 18.3 ps in
-the grade (R14). Hold at FF was 2.8 and 2.1 ps, and the scan enable's
-switching was timed nowhere. ECO 1 settles them on 1.1's final databases
+after the mean register arrival from which the budgets count, hold at FF
+was 2.8 and 2.1 ps, and the scan enable's switching was timed nowhere.
+ECO 1 (release 1.2) settled them as a script on the routed database
 (`eco/`, floorplan notes, ECO 1). Its constraints count every output from
 the mean, its shift mode leaves `scan_en` free at 200 MHz with a crossing
 bound between registers, `snap_ready`'s port buffer becomes a BUFx4f in
-SLVT, and hold is repaired to 10 ps in the flow. The figures are
-sign-off's, except the enable's paths (`make enable-report`, one corner a
-session) and the Vt shares (`make vt-share`). The ECO databases of the release builds equal those of the
-development builds byte for byte (`sfa`: R17 and R19; grade: R16, R18 and R19),
-so each figure holds for both; the run records give them
-(`runs/r16_eco1_1g25.rst`, `runs/r17_eco1_sfa.rst`,
-`runs/r18_release_1_2_attempt.rst`, `runs/r19_release_1_2.rst`).
+SLVT, and hold is repaired to 10 ps in the flow. From release 1.3 on, the
+same stages run on the base layout that the flow builds from the current
+RTL: `make backend ECO=eco1` builds the base design in `build/sfa` and
+then the ECO in `build/sfa_eco1`, and sign-off's `frozen` check compares
+the two. The figures below are sign-off's, except the enable's paths and
+`snap_ready`'s reading from the mean (`make enable-report` and `make
+output-report`, one corner a session) and the Vt shares (`make vt-share`).
 
-| figure | `sfa` 1.1 (R10) | `sfa` 1.2 (R17, R19) | `sfa_1g25` 1.1 (R14) | `sfa_1g25` 1.2 (R16, R18, R19) |
+| figure (R20) | `sfa` base | `sfa` with ECO 1 | `sfa_1g25` base | `sfa_1g25` with ECO 1 |
 |---|---|---|---|---|
-| `snap_ready` setup at SS, from the mean | -6.5 ps | +40.5 ps (sign-off's reading) | -18.3 ps | +24.5 ps (sign-off's reading) |
-| `snap_ready` setup at SS, from the reference register | +24.1 ps (sign-off's reading) | +71.1 ps | +11.5 ps (sign-off's reading) | +54.2 ps |
-| setup WNS at SS, func and shift | +5.0 and +364.6 ps | +5.0 and +364.9 ps | +5.0 and +292.2 ps | +5.0 and +291.8 ps |
-| hold WNS at FF, func and shift | +2.8 and +2.8 ps | +8.7 and +8.7 ps | +2.1 and +2.1 ps | +10.0 and +10.0 ps |
-| `scan_en` into `core_clk`, worst setup at SS and hold at FF | not timed | +2,044.5 and +20.3 ps | not timed | +1,821.1 and +50.5 ps |
-| `scan_en` into `ring_clk`, worst setup at SS and hold at FF | not timed | +1,895.2 and +125.9 ps | not timed | +2,013.1 and +125.1 ps |
-| cells added, resized, moved; nets rerouted | | 106, 2, 0; 252, of which 20 clock nets | | 120, 2, 0; 282, of which 23 clock nets |
-| Vt shares | 96.4% RVT, 3.2% LVT, 0.4% SLVT of 52,102 | 96.4% RVT, 3.2% LVT, 0.4% SLVT of 52,208 | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,026 | 93.6% RVT, 4.4% LVT, 2.0% SLVT of 52,146 |
-| leakage at TT | 0.7825 mW (macros 0.7734) | 0.7825 mW (macros 0.7734) | 0.7905 mW (macros 0.7734) | 0.7905 mW (macros 0.7734) |
-| power on the workload, TT | 58.7 mW | 58.7 mW | 66.0 mW | 66.0 mW |
-| static IR drop, VDD (estimate) | 1.32% | 1.32% | 1.47% | 1.47% |
-| clock pin slew at TT | 55.1 ps | 55.3 ps | 40.9 ps | 40.9 ps |
-| sign-off | `SIGNOFF PASS sfa: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_eco1: 31 passed` with `--release` at `72cc502` (R19), faults 7 of 7, record 16 of 16 | `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` (R15) | `SIGNOFF PASS sfa_1g25_eco1: 31 passed` with `--release` at `72cc502` (R19), faults 8 of 8, record 16 of 16 |
+| `snap_ready` setup at SS from the mean, flow's reading, before and after | -8.5 and +16.4 ps | | -8.3 and +15.5 ps | |
+| `snap_ready` setup at SS from the mean, sign-off | | +25.7 ps | | +25.5 ps |
+| hold at FF, flow's reading | +4.8 ps | +9.2 ps | +4.2 ps | +9.3 ps |
+| hold at SS and FF, sign-off | | +29.7 and +9.2 ps | | +10.5 and +9.3 ps |
+| `scan_en` into `core_clk`, worst setup at SS and hold at FF | | +2,128.5 and +42.2 ps | | +1,851.8 and +59.0 ps |
+| `scan_en` into `ring_clk`, worst setup at SS and hold at FF | | +1,927.1 and +113.8 ps | | +1,962.2 and +108.6 ps |
+| cells added, resized, moved; nets rerouted (sign-off's `frozen`) | | 82, 2, 0; 211 | | 90, 2, 0; 213 |
+| nets rerouted whose pins did not change (rerouted less those the ECO routes) | | 43, of which 20 clock nets | | 29, of which 16 clock nets |
+| Vt shares (`make vt-share`) | | 96.5% RVT, 3.0% LVT, 0.5% SLVT of 51,952 | | 93.7% RVT, 4.4% LVT, 1.9% SLVT of 52,270 |
 
-`sfa`'s first route stopped with DRT-1231, a pin without an access point
-on a net that kept its wires. The route stage writes such pins to a file
-and stops, and make runs it once more with their nets among those that
-lose their wires; R19 ran that pair end to end. The grade's route never
-stopped so.
+The ECO stages' figures of release 1.2 are in the records of R16, R17 and
+R19.
 
 ## Status
 
-Both grades of release 1.2 are **signed off for release** at commit
-`72cc502` (`runs/r19_release_1_2.rst`). There, `make signoff ECO=eco1` in
-a fresh clone with no build folder rebuilt 1.1's final database byte for
-byte, ran the ECO's route twice as designed (the first run stopped on
-DRT-1231 and wrote the pin, the second routed its net too), came out equal
-to R17's database byte for byte, and gave `SIGNOFF PASS sfa_eco1: 31
-passed` with `--release` (faults 7 of 7, record 16 of 16) and 7 of 7 own
-checks with `check-frozen`, in 2 h 43 min with a peak of 25.3 GB in one
-process. Then `make signoff GRADE=sfa_1g25 ECO=eco1`, in a second fresh
-clone of the same commit, rebuilt the grade's frozen database byte for
-byte and its ECO equal to R16's, and gave `SIGNOFF PASS sfa_1g25_eco1: 31
-passed` with `--release` (faults 8 of 8, record 16 of 16) and 8 of 8 own
-checks, in 2 h 31 min with a peak of 25.4 GB. The grade's first release
-build, at `33c0dfe` (R18, `runs/r18_release_1_2_attempt.rst`), had failed
-sign-off's faults check alone, because make passed `ECO=eco1` on to two
-faults of the frozen build; `72cc502` fixes their commands. The frozen
-configurations were not run again, because both frozen final databases
-equal those that R15 signed off, byte for byte.
-
-Both grades of release 1.1 are **signed off for release** at commit `3a9863f`
-(`runs/r15_release_1_1.rst`). There, `make signoff GRADE=sfa_1g25` from a
-fresh clone with no build folder rebuilt every database of R14 byte for
-byte and gave `SIGNOFF PASS sfa_1g25: 30 passed` with `--release` and 7 of
-7 own checks, in 1 h 56 min with a peak of 24.1 GB in one process. Then
-`make signoff` for `sfa`, in a second fresh clone of the same commit,
-rebuilt every database of R13 byte for byte, with the final one equal to
-R10's, and gave `SIGNOFF PASS sfa: 30 passed` with `--release` and 6 of 6
-own checks, in 1 h 59 min with a peak of 24.4 GB. The two builds ran one
-after the other.
-
-The grade `sfa_1g25` takes `sfa`'s netlist, outline, macros and pins (from
-`flow/sfa.pins`, generated from `sfa`'s final database) and differs only in
-settings: its constraints, the scan enable's paths over six cycles in the
-flow, flops kept RVT at placement, macro taps that weigh their load on the
-tree, and clock gate clones of at most 20 registers (floorplan notes, The
-1.25 GHz grade; `runs/r12_grade_placement.rst`,
-`runs/r14_grade_closure.rst`). The leakage stage swapped 6,228 of 7,483
-LVT and SLVT cells and cut the standard cells' leakage from 56.8 to
-17.1 uW; only setup at the 5 ps floor refused a swap, most of them on the
-correlator and the FFTs' multipliers.
+Both grades of release 1.3 are **signed off for release**
+(`runs/r20_release_1_3.rst`). The power-up fix is in the RTL: each clock
+domain samples the other domain's reset pin and takes no settings or
+counter copy from it while that pin reads low, and the first counter copy
+after a reset always carries a freshly loaded bus. The resets may
+therefore be applied in any order at power-up, and the interface
+specification, the integration notes and design review SR-3 say so. The
+four-state reset simulation now releases the pins in both orders at their
+minimum lengths and reads the four counters across power-up. It fails on
+a synthesis of the RTL before the fix and passed on both grades' final
+netlists in R20.
 
 Open:
 
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
   889 ps; both grades are built with `N_HYP` = 1 (integration notes, Known
   limits).
-* ECO 1's route moves wires of nets whose pins did not change: 38 in R16
-  and 35 in R17, 23 and 20 of them clock nets (the `core_clk` root and the
-  `ring_clk` tree), and nets at the setup floor. Three attempts did not
-  close it (R16's record): every other net held as special wiring kept the
-  clock nets but failed sign-off on corner spacing; nets near the ECO left
-  plain kept 1,470 markers; a route of the whole database after the held
-  route kept 76. It stands in `signoff/pending` under the project's own
-  key `rerouted-report`, with its best figure and cause. The row came
-  after the release commit. Sign-off judges only rows keyed by its own
-  checks, and `signoff run signoff/sfa_1g25_eco1.toml --release` on R19's
-  grade build with the row in place gave the same `SIGNOFF PASS`.
-* `sfa`'s hold at FF is 8.7 ps, under the 10 ps that the flow aims for and
-  over the 6 ps goal; the route's new wires moved the path that the repair
-  had left at 10.0 ps.
+* ECO 1's route moves wires of nets whose pins did not change: 43 in
+  `sfa` and 29 in the grade in R20, 20 and 16 of them clock nets (the
+  `core_clk` root and parts of the `ring_clk` tree). Three attempts did
+  not close it (R16's record). It stands in `signoff/pending` under the
+  project's own key `rerouted-report`, with its figure and cause. Sign-off
+  judges only rows keyed by its own checks. In the grade, `make
+  rerouted-report` reads -45.5 ps of setup at SS through one of those
+  nets (`_12175_`), which sign-off's slack check (+5.0 ps at SS, on its
+  own extraction and with the constraints read after the parasitics) does
+  not show; the report reads the constraints before the parasitics, and
+  the difference was not traced further.
+* Hold at FF is 9.2 ps in `sfa` and 9.3 ps in the grade, over the 6 ps
+  goal and under the 10 ps that the flow aims for, because the ECO's new
+  wires move the paths that the repair left at 10.0 ps.
 * The 520 ps ingress budget of the grade rests on the channelizer's path
   also taking 65% of the faster period, which the top level must confirm.
 * The leakage stage's report prints "scan_en 1 at 889 ps" for the shift
   line in both grades; for the grade that timing is at 800 ps.
+* The formal proof of the ingress starts its registers at the reset state,
+  so states before the first reset are covered only by the four-state
+  simulation.
+* A flat top-level run may read hold inside the block a few ps worse than
+  the block alone (integration notes).
+* A rebuild of release 1.3 in one run from a clean checkout of `2944ea3`
+  (about 2 h 45 min a grade, one grade at a time) is still to be run; R20
+  continued each build from the stage that its flow fix changed.
+* `make check-frozen ECO=eco1` passes only at `72cc502` and earlier, since
+  the fix changed the netlist, and is no longer part of `make signoff`.
 
-Deviations: at power-up the core reset must be released at least 5 ring
-cycles after the ring reset (design review SR-3), and the power grid has
-sparse M7 straps, which the floorplan notes explain, although the
-specification keeps M7 for signals.
+Deviations: the power grid has sparse M7 straps, which the floorplan notes
+explain, although the specification keeps M7 for signals.
 
 ## Hand-off views
 
