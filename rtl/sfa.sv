@@ -33,33 +33,56 @@ module sfa
   logic core_ready_rst;
   logic ring_rst;
   logic ring_ready_rst;
+  logic ring_released;
 
   sfa_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_pin (core_rst_n),
     .rst       (core_rst),
-    .ready_rst (core_ready_rst)
+    .ready_rst (core_ready_rst),
+    .released  ()
   );
 
   sfa_reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_n_pin (ring_rst_n),
     .rst       (ring_rst),
-    .ready_rst (ring_ready_rst)
+    .ready_rst (ring_ready_rst),
+    .released  (ring_released)
   );
 
   // Each domain also samples the other domain's reset pin. A domain takes no
   // copy from the other while that pin reads low, so nothing that the other
   // domain held before its reset acted can cross, whichever pin is released
   // first.
+  //
+  // The core also waits for the ring domain's own reset to end (the last flop
+  // of its reset synchronizer, on a two-flop sfa_sync of core_clk). That flop
+  // falls one ring edge before the ring's reset toggles settings_req and
+  // rises one ring edge or more before the ring sends its first copy, so the
+  // toggle that the ring's reset makes always reaches the core while ring_up
+  // is low, whatever the phase at which the pin was released. The counter
+  // direction has a flag of its own (sfa_core_regs, counters_open), because
+  // a core reset's edges are too close together for the ring's synchronizers
+  // to keep them in order.
   logic ring_up;
+  logic ring_pin_up;
+  logic ring_live;
   logic core_up;
 
   sfa_sync u_ring_up_sync (
     .clk (core_clk),
     .d   (ring_rst_n),
-    .q   (ring_up)
+    .q   (ring_pin_up)
   );
+
+  sfa_sync u_ring_live_sync (
+    .clk (core_clk),
+    .d   (ring_released),
+    .q   (ring_live)
+  );
+
+  assign ring_up = ring_pin_up && ring_live;
 
   sfa_sync u_core_up_sync (
     .clk (ring_clk),
@@ -288,6 +311,7 @@ module sfa
   logic          settings_ack;
   logic          refresh_req;
   logic          counters_req;
+  logic          counters_open;
   logic          counters_ack;
 
   sfa_core_regs u_core_regs (
@@ -309,6 +333,7 @@ module sfa
     .report_dropped (report_dropped),
     .counters       (counters),
     .counters_req   (counters_req),
+    .counters_open  (counters_open),
     .counters_ack   (counters_ack)
   );
 
@@ -328,6 +353,7 @@ module sfa
     .refresh_req    (refresh_req),
     .counters       (counters),
     .counters_req   (counters_req),
+    .counters_open  (counters_open),
     .counters_ack   (counters_ack)
   );
 

@@ -3,8 +3,8 @@
 // Settings arrive from the ring as a held bus behind a toggle and are taken
 // up whenever a new toggle comes out of the synchronizer. The counters go the
 // other way in the same manner, copied again each time the ring acknowledges.
-// While the ring's reset pin reads low (ring_up low), the core takes no
-// settings and sends no counters.
+// While the ring's reset pin reads low or its domain is in reset (ring_up
+// low), the core takes no settings and sends no counters.
 // The restart flag and the history count give every snapshot its K.
 module sfa_core_regs
   import sfa_pkg::*;
@@ -31,16 +31,17 @@ module sfa_core_regs
 
   output sfa_counters_t counters,
   output logic          counters_req,
+  output logic          counters_open,
   input  logic          counters_ack
 );
 
   // Settings copy from the ring
   // The acknowledge follows the request in reset too, so the ring never
   // waits on this domain. A copy is only taken outside the reset and while
-  // the ring's reset pin is high: the ring's request and bus are undefined
-  // until its own reset has acted, and the toggle that its reset makes is
-  // not a copy. refresh_req asks the ring for copies until one has been
-  // taken.
+  // ring_up is high: the ring's request and bus are undefined until its own
+  // reset has acted, and the toggle that its reset makes, which reaches the
+  // core while ring_up is low, is not a copy. refresh_req asks the ring for
+  // copies until one has been taken.
   logic settings_req_sync;
   logic settings_take;
   logic settings_clk;
@@ -182,11 +183,17 @@ module sfa_core_regs
   // Counter copy to the ring
   // The bus is loaded only at a toggle, where the acknowledge of the last
   // request has come out of the synchronizer, so the ring has taken the bus
-  // and never takes it while it changes. Outside a reset it is loaded at a
-  // toggle that follows a new acknowledge. In a reset, and while the ring's
-  // reset pin reads low, nothing is sent and ack_seen holds the opposite of
-  // the request, so the first toggle afterwards always loads the bus: the
-  // ring never receives a bus that was not loaded since the core's reset.
+  // and never takes it while it changes. It is loaded at a toggle that follows
+  // a new acknowledge, and at the first toggle after ring_up rises, when the
+  // ring's domain has just left its reset and holds no request still to take.
+  // After the core's own reset the first toggle loads only if the acknowledge
+  // has just changed; otherwise it is sent empty, and the load waits for its
+  // acknowledge, since a toggle made before the reset may still be on its way
+  // to the ring. counters_open falls in a reset and rises at the first load
+  // after it. The ring takes a copy only while its two-flop copy of the flag
+  // is high and takes the request through three flops, so it never takes the
+  // toggle that the reset makes or a bus that was not loaded since the core's
+  // reset.
   logic counters_ack_sync;
   logic ack_seen;
   logic counters_toggle;
@@ -200,7 +207,7 @@ module sfa_core_regs
   );
 
   always_ff @(posedge clk)
-    ack_seen <= rst || !ring_up ? !counters_req : counters_ack_sync;
+    ack_seen <= ring_up ? counters_ack_sync : !counters_req;
 
   assign counters_toggle = counters_ack_sync == counters_req && !rst && ring_up;
   assign counters_load   = counters_toggle && counters_ack_sync != ack_seen;
@@ -211,6 +218,9 @@ module sfa_core_regs
     else if (counters_toggle)
       counters_req <= !counters_req;
   end
+
+  always_ff @(posedge clk)
+    counters_open <= !rst && (counters_open || counters_load);
 
   sfa_clock_gate u_bus_gate (
     .clk         (clk),

@@ -3,7 +3,8 @@ module sfa_reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
   output logic rst,
-  output logic ready_rst
+  output logic ready_rst,
+  output logic released
 );
 
   logic stage1;
@@ -21,5 +22,9 @@ module sfa_reset_sync (
   // at an edge where the logic behind it is in reset.
   assign rst       = ~stage3;
   assign ready_rst = ~stage2 | ~stage3;
+
+  // High while the domain is out of reset, straight from the last flop, for
+  // the other domain to synchronize.
+  assign released  = stage3;
 
 endmodule

@@ -26,6 +26,7 @@ module sfa_ring
 
   input  sfa_counters_t counters,
   input  logic          counters_req,
+  input  logic          counters_open,
   output logic          counters_ack
 );
 
@@ -301,11 +302,17 @@ module sfa_ring
 
   // Counter copies from the core
   // The acknowledge follows the request in reset too, so the core never
-  // waits on this domain. Copies are only taken outside the reset and while
-  // the core's reset pin is high (core_up): the toggle that the core's reset
-  // makes carries no counters, and at power-up the core's bus holds no value
-  // until the core loads it after its reset.
+  // waits on this domain. Copies are only taken outside the reset, while the
+  // core's reset pin is high (core_up) and while the core's counters_open
+  // flag is high. The flag falls at the core edge where the core's reset
+  // makes its toggle and rises at the core's first load after it; it passes
+  // two flops and the request three, so its change is seen no later than a
+  // toggle made at the same core edge. The ring thus never takes the toggle
+  // that the core's reset makes, and at power-up never takes the core's bus
+  // before the core has loaded it.
   logic counters_req_sync;
+  logic counters_req_late;
+  logic core_open;
   logic counters_take;
   logic copies_clk;
 
@@ -315,10 +322,18 @@ module sfa_ring
     .q   (counters_req_sync)
   );
 
-  always_ff @(posedge clk)
-    counters_ack <= counters_req_sync;
+  sfa_sync u_counters_open_sync (
+    .clk (clk),
+    .d   (counters_open),
+    .q   (core_open)
+  );
 
-  assign counters_take = counters_req_sync != counters_ack && !rst && core_up;
+  always_ff @(posedge clk) begin
+    counters_req_late <= counters_req_sync;
+    counters_ack      <= counters_req_late;
+  end
+
+  assign counters_take = counters_req_late != counters_ack && !rst && core_up && core_open;
 
   sfa_clock_gate u_copies_gate (
     .clk         (clk),

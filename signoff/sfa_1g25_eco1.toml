@@ -33,8 +33,8 @@ reason = "scan flops are swapped in and chains stitched after placement, so the 
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.counters_req", "u_core_regs.refresh_req", "u_core_regs.settings_ack", "u_ring.counters_ack", "u_ring.settings_req"]
-reason = "request and acknowledge toggles of the settings and counter handshakes, each taken by a two-flop sfa_sync"
+from = ["u_core_regs.counters_req", "u_core_regs.counters_open", "u_core_regs.refresh_req", "u_core_regs.settings_ack", "u_ring.counters_ack", "u_ring.settings_req", "u_ring_reset_sync.stage3"]
+reason = "request and acknowledge toggles of the settings and counter handshakes, the core's counter-open flag and the ring domain's last reset flop, each taken by a two-flop sfa_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -46,7 +46,7 @@ reason = "the settings bus is held while settings_req crosses; the core takes it
 scheme = "qualified"
 from = ["u_core_regs.counters"]
 to = ["u_ring.copies"]
-reason = "the counter bus is loaded only after the acknowledge crosses back and is then held; the ring copies it on the synchronized request toggle"
+reason = "the counter bus is loaded only after the acknowledge crosses back and is then held; the ring copies it on the request toggle, taken through three flops, while the two-flop copy of the core's counter-open flag is high"
 
 [[crossing]]
 scheme = "reset"

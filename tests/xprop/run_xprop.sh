@@ -10,6 +10,9 @@ root=$(cd "$here/../.." && pwd)
 limit=${XPROP_TIMEOUT:-900}
 lengths=${XPROP_RESET_CYCLES:-4 7}
 orders=${XPROP_ORDERS:-ring core}
+# Ring pin releases after its last sampling edge, in ps, for the runs of the
+# order "race" (minimum length only); 30 ps to 870 ps spans one core cycle.
+races=${XPROP_RACES-30 150 270 390 510 630 750 870}
 
 fail() {
     echo "XPROP FAIL $*"
@@ -40,14 +43,24 @@ for cycles in $lengths; do
         runs="$runs $run"
     done
 done
-[ -n "$runs" ] || fail "no runs in XPROP_RESET_CYCLES and XPROP_ORDERS"
+for release in $races; do
+    run=4_race$release
+    timeout "$limit" vvp -n "$work/xprop.vvp" +reset_cycles=4 +order=race +ring_release=$release \
+        > "$work/sim_$run.log" 2>&1 &
+    echo $! > "$work/sim_$run.pid"
+    runs="$runs $run"
+done
+[ -n "$runs" ] || fail "no runs in XPROP_RESET_CYCLES, XPROP_ORDERS and XPROP_RACES"
 
 failed=0
 for run in $runs; do
     wait "$(cat "$work/sim_$run.pid")"
     status=$?
     log=$work/sim_$run.log
-    name="reset ${run%%_*} cycles, ${run#*_} first"
+    case $run in
+        *_race*) name="reset ${run%%_*} cycles, ring ${run#*_race} ps late" ;;
+        *) name="reset ${run%%_*} cycles, ${run#*_} first" ;;
+    esac
     grep -E "^XPROP (PASS|FAIL)" "$log"
     if [ $status -eq 124 ]; then
         echo "XPROP FAIL $name: simulation timed out after $limit s"; failed=1

@@ -261,17 +261,35 @@ module xprop_tb;
     repeat (SETTLE_RING_CYCLES) @(posedge ring_clk);
   endtask
 
-  // Power-up in either order, then each domain alone
+  integer ring_release;
+
+  reg [8*32-1:0] run_name;
+
+  // Power-up in either order, then each domain alone. In the order "race"
+  // the core pin is released as in "core", and the ring pin ring_release ps
+  // after the last of the N rising edges of ring_clk that sample it low, so
+  // that the ring's reset and the pin's rise reach the core within one
+  // core_clk cycle of each other.
   reg [8*4-1:0] order;
 
   initial begin
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 4;
     if (!$value$plusargs("order=%s", order)) order = "ring";
-    if (order != "ring" && order != "core") begin
+    if (!$value$plusargs("ring_release=%d", ring_release)) ring_release = -1;
+    if (order != "ring" && order != "core" && order != "race") begin
       $display("XPROP FAIL reset %0d cycles: unknown order %0s", reset_cycles, order);
       $finish;
     end
-    phase = {"power-up, ", order, " first"};
+    if (order == "race" && (ring_release < 0 || ring_release >= RING_HALF)) begin
+      $display("XPROP FAIL reset %0d cycles, race: +ring_release=%0d is not 0 to %0d ps",
+               reset_cycles, ring_release, RING_HALF - 1);
+      $finish;
+    end
+    if (order == "race")
+      $sformat(run_name, "ring %0d ps late", ring_release);
+    else
+      run_name = {order, " first"};
+    phase = {"power-up, ", run_name};
 
     if (order == "ring") begin
       repeat (reset_cycles) @(posedge ring_clk);
@@ -287,7 +305,10 @@ module xprop_tb;
         end
         begin
           repeat (reset_cycles) @(posedge ring_clk);
-          @(negedge ring_clk) ring_rst_n = 1'b1;
+          if (order == "race")
+            #(ring_release) ring_rst_n = 1'b1;
+          else
+            @(negedge ring_clk) ring_rst_n = 1'b1;
         end
       join
     end
@@ -308,11 +329,11 @@ module xprop_tb;
     if (failures == 0 && core_checked > 3 * SETTLE_RING_CYCLES &&
         ring_checked > 2 * SETTLE_RING_CYCLES &&
         phase_reads[0] > 0 && phase_reads[1] > 0 && phase_reads[2] > 0)
-      $display("XPROP PASS reset %0d cycles, %0s first: %0d core and %0d ring edges, %0d reads checked",
-               reset_cycles, order, core_checked, ring_checked, reads_checked);
+      $display("XPROP PASS reset %0d cycles, %0s: %0d core and %0d ring edges, %0d reads checked",
+               reset_cycles, run_name, core_checked, ring_checked, reads_checked);
     else
-      $display("XPROP FAIL reset %0d cycles, %0s first: %0d failed checks, %0d core and %0d ring edges, %0d reads (%0d, %0d, %0d by phase) checked",
-               reset_cycles, order, failures, core_checked, ring_checked, reads_checked,
+      $display("XPROP FAIL reset %0d cycles, %0s: %0d failed checks, %0d core and %0d ring edges, %0d reads (%0d, %0d, %0d by phase) checked",
+               reset_cycles, run_name, failures, core_checked, ring_checked, reads_checked,
                phase_reads[0], phase_reads[1], phase_reads[2]);
     $finish;
   end
