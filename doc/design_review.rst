@@ -149,18 +149,28 @@ are described in the verification plan.
      - At power-up, with both resets at minimum length and the core released
        first, the core leaves reset while the ring's request toggle is still
        undefined, takes a copy of a held bus that was never written, and
-       raises ``snap_ready`` with undefined settings. In either order the
-       ring can take the toggle that the core's reset makes and copy a
-       counter bus that the core never loaded.
+       raises ``snap_ready`` with undefined settings. Waiting for the ring's
+       pin alone is not enough, because a pin released within one core cycle
+       after the ring edge at which the ring's reset toggles the request can
+       pass its synchronizer at the same core edge as that toggle. In the
+       other direction the ring can take the toggle that a core reset makes,
+       together with a counter bus that the core did not load since the
+       reset.
      - serious
-     - Each domain samples the other domain's reset pin with a two-flop
-       synchronizer and takes no copy from that domain while the pin reads
-       low. The core also sends no counters then, and its first toggle
-       afterwards always loads the bus. The pins may be released in either
-       order.
+     - Each domain takes no copy from the other while the other's pin reads
+       low. The core also waits for a two-flop copy of the last flop of the
+       ring's reset synchronizer, which falls one ring edge before the
+       ring's reset toggle and rises before the ring's first send. The ring
+       also waits for a two-flop copy of the core's counter-open flag, which
+       falls with the core's reset toggle and rises with the first load
+       after it, and takes the request through three flops. The core's first
+       toggle after its own reset is sent empty unless the acknowledge has
+       just changed. The pins may be released in either order and at any
+       phase.
      - four-state netlist simulation (``make check-xprop``): power-up in
-       both orders at the minimum lengths, with counter reads across the
-       release, which fails on the netlist without the fix
+       both orders at the minimum lengths with counter reads across the
+       release, and eight runs with the ring pin released 30 to 870 ps after
+       its fourth sampling edge; the release 1.3 netlist fails five of those
 
 ECO 1
 -----

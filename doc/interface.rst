@@ -315,8 +315,9 @@ Registers
 Unused bits read 0. The counters wrap at 2^32 and are cleared only by a core
 reset. Their values are kept on ``core_clk`` and copied continuously into the
 ring domain by a handshake, so a read returns a counter value that was current
-at some time in the 80 ns before the header flit arrived. After a core reset the copies
-read 0 within that time.
+no earlier than 100 ns before the header flit arrived. After a core reset the
+copies read 0 within 100 ns. Each synchronizer that resolves a change one edge
+late adds one cycle of its clock to these figures.
 
 Settings cross to ``core_clk`` as a held bus behind a synchronized toggle. A
 write marks the settings for copying, and a copy is sent whenever the previous
@@ -349,14 +350,34 @@ Resets
 The reset pins are asynchronous. Each domain samples its own pin with a
 three-flop synchronizer and the other domain's pin with a two-flop
 synchronizer, and its clock must run during the reset. While the other
-domain's pin reads low, a domain takes no settings or counter copy from it,
-so neither the toggle that a reset makes nor a value held before a reset
-acted crosses between the clocks. Either reset may therefore be applied alone
-or together with the other, in any order, at any point of a transfer between
-the clocks, and at power-up. After power-up the block's state is defined once
-both resets have been applied. The minimum lengths cover the synchronizer
-flush, one edge of every clock-gated bank, and the synchronizers of the
-crossing handshakes.
+domain's pin reads low, a domain takes no settings or counter copy from it.
+A domain also takes a copy only after the sending domain has, since its own
+reset, defined both its request toggle and its bus. The two directions do
+this differently, because a ring reset spans 10 ns cycles and a core reset
+spans less than one of them.
+
+* The core takes settings only while a two-flop copy of the last flop of the
+  ring's reset synchronizer is high. That flop falls one ``ring_clk`` edge
+  before the ring's reset toggles the settings request, and rises at least
+  one edge before the ring sends its reset values. The toggle that a ring
+  reset makes therefore reaches the core while the core takes nothing, at any
+  phase at which the pin is released.
+* The ring takes counters only while a two-flop copy of the core's
+  counter-open flag is high, and it takes the counter request through three
+  flops. The flag falls at the core edge where the core's reset toggles the
+  request and rises with the first load of the counter bus after the reset,
+  so the ring sees a change of the flag no later than a toggle made at the
+  same edge. The core's first toggle after its own reset carries no load
+  unless the acknowledge has just changed, because a toggle made before the
+  reset may still be crossing, and the bus is loaded at the next toggle.
+
+Neither the toggle that a reset makes nor a value held before a reset acted
+thus crosses between the clocks. Either reset may be applied alone or
+together with the other, in any order and released at any phase, at any
+point of a transfer between the clocks, and at power-up. After power-up the
+block's state is defined once both resets have been applied. The minimum
+lengths cover the synchronizer flush, one edge of every clock-gated bank, and
+the synchronizers of the crossing handshakes.
 
 ``snap_ready``, ``rpt_valid`` and ``ring_out_valid`` are cleared one edge before
 the rest of their domain enters reset and are released with it, so no port

@@ -471,7 +471,10 @@ ASAP7's scan flops have no asynchronous reset. The port handshake registers
 second stage and are released with the rest. Single-bit crossings go through
 ``sfa_sync``, a two-flop synchronizer. Each domain also samples the other
 domain's reset pin through an ``sfa_sync`` and takes no settings or counter
-copy from that domain while the pin reads low.
+copy from that domain while the pin reads low. The core also waits for a
+copy of the ring's last reset flop (``u_ring_live_sync``), and the ring for a
+copy of the core's counter-open flag (``u_counters_open_sync``), as the
+interface specification describes under Resets.
 
 Full scan uses 16 chains, 15 on ``core_clk`` and chain 15 on ``ring_clk``. The
 flow swaps flops for scan flops after floorplanning and stitches the chains by

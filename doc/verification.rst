@@ -239,12 +239,11 @@ Limits of the bench
 
 Verilator simulates two-state logic, so the X and Z checks only act in a
 four-state simulator. Power-up from unknown registers, with the reset pins
-released in either order at their minimum lengths and counter reads across
-the release, is checked on the netlist by the four-state reset simulation
-(``make check-xprop``). The counter copies' age limit of 80 ns is checked only
-after a core reset, since every other counter read waits 100 ring cycles
-first. The cases and the reset
-runs use threshold 0 or a threshold from the model, so detections that just
+released in either order at their minimum lengths and at several phases,
+and counter reads across the release, is checked on the netlist by the
+four-state reset simulation (``make check-xprop``). The counter copies' age
+limit of 100 ns is checked only after a core reset, since every other counter
+read waits 100 ring cycles first. The cases and the reset runs use threshold 0 or a threshold from the model, so detections that just
 reach a threshold are covered only by the detect case. Scan shift is not
 exercised.
 

@@ -9,7 +9,7 @@ module xprop_tb;
   localparam integer SETTLE_RING_CYCLES = 300;
   localparam integer LEAVE_EDGES = 4;
   localparam integer ENTER_EDGES = 4;
-  localparam integer COPY_AGE = 80000;
+  localparam integer COPY_AGE = 100000;
   localparam integer RING_DELAY = 2;
   localparam [15:0] READ_HEADER = 16'h0110;
   localparam [15:0] FILLER = 16'h7E7E;
