@@ -32,7 +32,7 @@ reason = "scan flops are swapped in and chains stitched after placement; the RTL
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.counters_req", "u_core_regs.counters_open", "u_core_regs.refresh_req", "u_core_regs.settings_ack", "u_ring.counters_ack", "u_ring.settings_req", "u_ring_reset_sync.stage3"]
+from = ["u_core_regs.counters_req", "u_core_regs.counters_open", "u_core_regs.refresh_req", "u_core_regs.settings_ack", "u_ring.counters_ack", "u_ring.settings_req", "u_ring_reset_sync.released"]
 reason = "request and acknowledge toggles of the settings and counter handshakes, the core's counter-open flag and the ring domain's last reset flop, each taken by a two-flop sfa_sync"
 
 [[crossing]]
