@@ -31,8 +31,14 @@ snapshot where that snapshot's column pass holds it back, whichever is later.
 The spread of 31 cycles is the column pass's wait for frame phase 0. A
 snapshot that a flag ends after ``k`` elements counts from the edge that
 takes the flag instead, plus ``495 - 32 * (k / 16) - k % 16`` cycles for its
-zeros and 16 more where ``k % 16`` is below 3. At ``N_HYP`` = 2, 3 and 5 every
-figure but the 1,024 cycles grows by 2, 3 and 4 cycles.
+zeros. Where ``k`` is 16 or more and ``k % 16`` is below 3, the count starts
+``17 + k % 16`` cycles after the edge that takes element ``16 * (k / 16) - 1``
+(the last element of the last full row) if that is later, because the zeros
+cannot enter the row pass before that row's padding has passed. For example,
+with ``k`` = 34 and the elements and the flag back to back, element 31 is
+taken 3 cycles before the flag, so the count starts 16 cycles after the flag
+and beam 0 comes 581 to 612 cycles after it. At ``N_HYP`` = 2, 3 and 5 the 136
+and 167 cycles grow by 2, 3 and 4 cycles.
 
 Data flow
 ---------
