@@ -269,9 +269,9 @@ may be driven from any source. Both clocks must run while their reset is
 asserted. At power-up, assert both pins, hold each low for at least 4 cycles
 of its own clock, and release them in either order and at any phase. Each
 domain takes no copy from the other while the other's pin reads low or its
-reset has not yet defined the request and the bus, so no value that a domain
-held before its reset acted can cross (design review, SR-3; interface
-specification, Resets). The four-state netlist simulation releases the pins
+reset has not yet defined the request and the bus, so only buses loaded
+outside a reset cross (design review, SR-3; interface specification,
+Resets). The four-state netlist simulation releases the pins
 in both orders at their minimum lengths, and the ring pin at eight points
 within one core cycle after its last sampling edge. After power-up either
 reset may be asserted alone, at any time and in any order.

@@ -366,15 +366,17 @@ spans less than one of them.
   counter-open flag is high, and it takes the counter request through three
   flops. The flag falls at the core edge where the core's reset toggles the
   request and rises with the first load of the counter bus after the reset,
-  so the ring sees a change of the flag no later than a toggle made at the
-  same edge. The core's first toggle after its own reset carries no load
-  unless the acknowledge has just changed, because a toggle made before the
-  reset may still be crossing, and the bus is loaded at the next toggle.
+  so the ring sees the flag fall no later than the reset's toggle. The
+  core's first toggle after its own reset carries no load unless the
+  acknowledge has just changed, because a toggle made before the reset may
+  still be crossing, and the bus is loaded at the next toggle. A copy sent
+  just before the reset can still arrive after it, and every later copy
+  holds a bus loaded since the reset.
 
-Neither the toggle that a reset makes nor a value held before a reset acted
-thus crosses between the clocks. Either reset may be applied alone or
-together with the other, in any order and released at any phase, at any
-point of a transfer between the clocks, and at power-up. After power-up the
+A domain thus takes only buses that the other loaded outside a reset, and
+never one while it changes. Either reset may be applied alone or together
+with the other, in any order and released at any phase, at any point of a
+transfer between the clocks, and at power-up. After power-up the
 block's state is defined once both resets have been applied. The minimum
 lengths cover the synchronizer flush, one edge of every clock-gated bank, and
 the synchronizers of the crossing handshakes.

@@ -191,9 +191,9 @@ module sfa_core_regs
   // acknowledge, since a toggle made before the reset may still be on its way
   // to the ring. counters_open falls in a reset and rises at the first load
   // after it. The ring takes a copy only while its two-flop copy of the flag
-  // is high and takes the request through three flops, so it never takes the
-  // toggle that the reset makes or a bus that was not loaded since the core's
-  // reset.
+  // is high and takes the request through three flops, so a copy that it
+  // takes after a core reset holds a bus loaded since the reset, unless it
+  // was sent before the reset and was still crossing.
   logic counters_ack_sync;
   logic ack_seen;
   logic counters_toggle;

@@ -307,9 +307,9 @@ module sfa_ring
   // flag is high. The flag falls at the core edge where the core's reset
   // makes its toggle and rises at the core's first load after it; it passes
   // two flops and the request three, so its change is seen no later than a
-  // toggle made at the same core edge. The ring thus never takes the toggle
-  // that the core's reset makes, and at power-up never takes the core's bus
-  // before the core has loaded it.
+  // toggle made at the same core edge. After a core reset the ring thus takes
+  // a copy sent before the reset, if one was crossing, and then only buses
+  // loaded since the reset, also at power-up.
   logic counters_req_sync;
   logic counters_req_late;
   logic core_open;
