@@ -42,16 +42,16 @@ sfa_1g25_eco1,synth_cells,52217
 sfa_1g25_eco1,timed_endpoints,45164
 sfa_1g25_eco1,wire_length_um,344663
 sfa_eco1,bench_snapshot_cycles,1024
-sfa_eco1,cell_area_um2,7596.63
+sfa_eco1,cell_area_um2,7558.32
 sfa_eco1,core_area_um2,36595.9
 sfa_eco1,die_area_um2,37477.2
-sfa_eco1,excepted_endpoints,9085
+sfa_eco1,excepted_endpoints,9096
 sfa_eco1,exceptions,18
-sfa_eco1,hold_slack_ns,0.009189
+sfa_eco1,hold_slack_ns,0.007476
 sfa_eco1,max_delays_ns,0.889
 sfa_eco1,period_ns,0.889
-sfa_eco1,power_mw,58.3898
-sfa_eco1,setup_slack_ns,0.005024
-sfa_eco1,synth_cells,51907
-sfa_eco1,timed_endpoints,44840
-sfa_eco1,wire_length_um,343566
+sfa_eco1,power_mw,58.3823
+sfa_eco1,setup_slack_ns,0.005007
+sfa_eco1,synth_cells,51563
+sfa_eco1,timed_endpoints,44870
+sfa_eco1,wire_length_um,345330
