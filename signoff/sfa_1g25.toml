@@ -70,6 +70,11 @@ from = ["core_rst_n", "ring_rst_n"]
 to = ["u_core_up_sync.stage1", "u_ring_up_sync.stage1"]
 reason = "each reset pin is also taken by a two-flop sfa_sync of the other domain's clock, whose output only stops that domain's copies from the other while the pin is low"
 
+# Netlist names
+[[retimed]]
+registers = ["u_col_fft.u_stage1.g_line.line_re*", "u_row_fft.u_stage1.g_line.line_re*", "u_row_fft.u_stage1.g_line.line_im*"]
+reason = "synthesis maps words 8 to 14 of these stage-1 delay lines as one flattened register per line, named line_re[0][0] to line_re[0][111], which sign-off cannot pair with the RTL's words by name"
+
 # Netlist structure
 [[allow]]
 what = "constant_output"
