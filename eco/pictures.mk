@@ -14,4 +14,6 @@ eco-image:
 	SFA_ECO_IMAGE_START=$(ECO_IMAGE_START) SFA_ECO_IMAGE_DB=$(ECO_IMAGE_DB) SFA_ECO_IMAGE_BOXES=$(ECO_IMAGE_BOXES) \
 		openroad -exit -no_init eco/eco_image.tcl > $(BUILD)/logs/eco_image.log 2>&1 || \
 		{ grep -E 'ERROR|Error' $(BUILD)/logs/eco_image.log; exit 1; }
+	rm -f $(ECO_IMAGE_PNG)
 	SFA_ECO_IMAGE_BOXES=$(ECO_IMAGE_BOXES) SFA_ECO_IMAGE_PNG=$(ECO_IMAGE_PNG) klayout -zz -r eco/eco_image.py
+	@test -s $(ECO_IMAGE_PNG) || { echo "ERROR: no picture written to $(ECO_IMAGE_PNG)"; exit 1; }

@@ -15,4 +15,6 @@ unit-image:
 	SFA_UNIT_DB=$(UNIT_IMAGE_DB) SFA_UNIT_RTL=rtl/sfa.sv SFA_UNIT_BOXES=$(UNIT_IMAGE_BOXES) \
 		openroad -exit -no_init $(SCRIPTS)/unit_image.tcl > $(FLOW_BUILD)/logs/unit_image.log 2>&1 || \
 		{ grep -E 'ERROR|Error' $(FLOW_BUILD)/logs/unit_image.log; exit 1; }
+	rm -f $(UNIT_IMAGE_PNG)
 	SFA_UNIT_BOXES=$(UNIT_IMAGE_BOXES) SFA_UNIT_PNG=$(UNIT_IMAGE_PNG) klayout -zz -r $(SCRIPTS)/unit_image.py
+	@test -s $(UNIT_IMAGE_PNG) || { echo "ERROR: no picture written to $(UNIT_IMAGE_PNG)"; exit 1; }

@@ -7,7 +7,7 @@ import pya
 # The largest units take the first colours. Clock-tree cells and logic that
 # reaches only ports are grey.
 palette = [0x1f77b4, 0xd62728, 0x2ca02c, 0xff7f0e, 0x9467bd, 0x17becf, 0x8c564b, 0xe377c2,
-           0xbcbd22, 0x393b79, 0x000000, 0xad494a, 0x637939, 0x843c39]
+           0xbcbd22, 0x393b79, 0x000000, 0xad494a, 0x637939, 0x843c39, 0x5254a3, 0xe7ba52]
 greys = {"clock": (0x9e9e9e, "clock tree"), "top": (0xd0d0d0, "ports and top level")}
 
 boxes_path = os.environ["SFA_UNIT_BOXES"]
