@@ -28,19 +28,19 @@ sfa_1g25,synth_cells,48019
 sfa_1g25,timed_endpoints,36408
 sfa_1g25,wire_length_um,347547
 sfa_1g25_eco1,bench_snapshot_cycles,1024
-sfa_1g25_eco1,cell_area_um2,7673.02
+sfa_1g25_eco1,cell_area_um2,7616.71
 sfa_1g25_eco1,core_area_um2,36595.9
 sfa_1g25_eco1,die_area_um2,37477.2
-sfa_1g25_eco1,excepted_endpoints,9190
+sfa_1g25_eco1,excepted_endpoints,9201
 sfa_1g25_eco1,exceptions,18
-sfa_1g25_eco1,hold_slack_ns,0.009314
+sfa_1g25_eco1,hold_slack_ns,0.007755
 sfa_1g25_eco1,max_delays_ns,0.8
 sfa_1g25_eco1,period_ns,0.8
-sfa_1g25_eco1,power_mw,65.8907
-sfa_1g25_eco1,setup_slack_ns,0.005031
-sfa_1g25_eco1,synth_cells,52217
-sfa_1g25_eco1,timed_endpoints,45164
-sfa_1g25_eco1,wire_length_um,344663
+sfa_1g25_eco1,power_mw,65.7938
+sfa_1g25_eco1,setup_slack_ns,0.005044
+sfa_1g25_eco1,synth_cells,51525
+sfa_1g25_eco1,timed_endpoints,45194
+sfa_1g25_eco1,wire_length_um,346300
 sfa_eco1,bench_snapshot_cycles,1024
 sfa_eco1,cell_area_um2,7558.32
 sfa_eco1,core_area_um2,36595.9
