@@ -485,8 +485,8 @@ ECO 1 runs on the base design's final database, one for each grade.
 ``make backend`` builds the base design from the current RTL, and
 ``make backend ECO=eco1`` then runs the ECO on it into ``build/sfa_eco1``
 or ``build/sfa_1g25_eco1``. Its constraints and scripts are in ``eco/``.
-Release 1.2 was ECO 1 on the final databases of release 1.1. Release 1.3
-runs the same stages on the layouts of the RTL with the power-up fix, so
+Release 1.2 was ECO 1 on the final databases of release 1.1. Releases 1.3
+and 1.4 run the same stages on new layouts of their RTL, so
 ``make check-frozen ECO=eco1``, which compares the base database with
 1.1's checksum in ``eco/frozen.md5``, passes only at ``72cc502`` and
 earlier.

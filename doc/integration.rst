@@ -491,14 +491,14 @@ a little above the ratio of the periods (889/800 gives 2.78 and 1.11 mW).
 They are fed at the M9 supply pins as for sfa. The top level adds its own
 drop.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 carries the power-up fix (design review, SR-3), so both grades
-were laid out anew from the RTL (R20) in release 1.0's outline, macros and
+Release 1.4 mends the reset crossings (design review, SR-3), so both grades
+were laid out anew from the RTL (R21) in release 1.0's outline, macros and
 pins, and ECO 1's stages ran on those layouts. The pins, the outline, the
 macros and the port budgets are unchanged. The clock tree is new, and the
-top level should balance to these figures, read by sign-off on R20's
+top level should balance to these figures, read by sign-off on R21's
 final databases (ps):
 
 .. list-table::
@@ -508,24 +508,27 @@ final databases (ps):
      - ``sfa``
      - ``sfa_1g25``
    * - ``core_clk`` mean register arrival, SS and FF
-     - 415.3 and 231.5
-     - 410.3 and 227.9
+     - 421.8 and 232.8
+     - 408.1 and 226.2
    * - ``ring_clk`` mean register arrival, SS and FF
-     - 147.4 and 77.8
-     - 148.1 and 78.4
+     - 154.2 and 81.2
+     - 145.6 and 77.0
    * - ``core_clk`` skew between registers, SS
-     - 77.4
-     - 113.8
+     - 76.6
+     - 88.4
    * - port registers from the mean, SS (limit 5% of the period)
-     - 14.3
-     - 30.7
+     - 21.0
+     - 20.0
    * - clock pin slew at TT, registers
-     - 56.9
-     - 42.6
+     - 56.1
+     - 40.7
 
+A counter read over the ring is now current within 100 ns, and the copies
+read 0 within 100 ns of a core reset (interface specification, Registers).
 The other figures of this page that name a run come from the layouts of
-releases 1.1 and 1.2 (R10, R14, R16, R17). Release 1.3's timing, power and
-Vt figures are in the README's Targets table and R20's record.
+releases 1.1 and 1.2 (R10, R14, R16, R17). Release 1.4's timing, power and
+Vt figures are in the README's Targets table and R21's record, and release
+1.3's in R20's record.
 
 Release 1.2
 -----------

@@ -392,3 +392,6 @@ Draws of the recorded runs
    * - R20 (both grades laid out anew with the power-up fix, release 1.3)
      - 30 of 30, 20 of 20 on control, in each grade
      - one that the check proved equivalent itself, in each grade
+   * - R21 (both grades laid out anew with the reset crossings mended, release 1.4)
+     - 30 of 30, 19 of 20 on control, in each grade
+     - one that the check proved equivalent itself, and survivor 102, the ``synced`` mutant above, left undecided, in each grade

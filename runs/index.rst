@@ -283,6 +283,29 @@ the tap cells; area is the standard-cell area.
      - 52,270
      - 7,673
 
+   * - R21
+     - ``ab1d546``
+     - release 1.4, laid out anew with the reset crossings mended, one
+       run from a clean checkout of ``f92d3c3``: ``sfa_eco1`` (``SIGNOFF PASS`` with ``--release`` at ``8a3ad59``)
+     - +5.0
+     - 0
+     - +7.5 ps at FF
+     - 0
+     - 0
+     - 51,617
+     - 7,558
+
+   * - R21
+     - ``ab1d546``
+     - release 1.4, the same for ``sfa_1g25_eco1`` (``rtl`` failed in the ``--record`` run and passed with ``[[retimed]]``; ``--release`` verdict not seen)
+     - +5.0
+     - 0
+     - +7.8 ps at FF
+     - 0
+     - 0
+     - 51,559
+     - 7,617
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -320,3 +343,6 @@ Records:
 * R20: release 1.3, both grades laid out with the power-up fix, the two
   faults of the flow that stopped the first builds, and the release
   sign-off (r20_release_1_3).
+* R21: release 1.4, both grades laid out with the reset crossings mended,
+  the sign-off entry for the stage-1 delay lines' names, and the release
+  sign-off (r21_release_1_4).
