@@ -36,7 +36,7 @@ threads, side by side on one machine, in one run each: the flow through the
 leakage stage, ECO 1's stages on that database, the views, sign-off with
 `--record` and the own checks (`make signoff ECO=eco1
 SIGNOFF_MODE=--record`, with `GRADE=sfa_1g25` for the grade). Both builds
-went through every stage without a stop. Sign-off's `rtl` check failed both `--record` runs on the names of three stage-1 delay lines, and every other check passed. From `8a3ad59` the sign-off configurations list those lines under `[[retimed]]`, and `signoff run signoff/sfa_eco1.toml --release` on `sfa`'s build then gave `SIGNOFF PASS` (faults 7 of 7, record 16 of 16). On the grade's build, `--only rtl` with the entry passed, and its `--release` run was still going when this was written.
+ran every stage in one go. Sign-off's `rtl` check failed both `--record` runs on the names of three stage-1 delay lines, and every other check passed. From `8a3ad59` the sign-off configurations list those lines under `[[retimed]]`, and `signoff run signoff/sfa_eco1.toml --release` on `sfa`'s build then gave `SIGNOFF PASS` (faults 7 of 7, record 16 of 16). On the grade's build, `--only rtl` with the entry passed, and its `--release` run was still going when this was written.
 
 Later commits change no stage input: `25975c1` rewords comments in the RTL
 with its line count kept, and its synthesis equals `f92d3c3`'s byte for
@@ -132,6 +132,11 @@ the ring takes the counter request through three flops.
 
 Open:
 
+* No `make signoff` run from a clean checkout has yet given `SIGNOFF PASS`
+  for release 1.4: R21's runs at `f92d3c3` failed `rtl` only, and `sfa`'s
+  pass came from sign-off run again on that build at `8a3ad59`. A rebuild
+  of both grades from a clean checkout of `8a3ad59` or later (about 4 h 30
+  min side by side) is still to be run.
 * `sfa_1g25` of release 1.4: `signoff run signoff/sfa_1g25_eco1.toml --release` on R21's build, at `912325f`, had passed 11 checks when this was written; its verdict is not in this commit.
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
   889 ps; both grades are built with `N_HYP` = 1 (integration notes, Known
