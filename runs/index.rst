@@ -297,7 +297,7 @@ the tap cells; area is the standard-cell area.
 
    * - R21
      - ``ab1d546``
-     - release 1.4, the same for ``sfa_1g25_eco1`` (``rtl`` failed in the ``--record`` run and passed with ``[[retimed]]``; ``--release`` verdict not seen)
+     - release 1.4, the same for ``sfa_1g25_eco1`` (``SIGNOFF PASS`` with ``--release`` at ``912325f``)
      - +5.0
      - 0
      - +7.8 ps at FF

@@ -230,14 +230,14 @@ for ``sfa``, ``912325f`` for the grade), and sign-off then ran with
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sfa_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
-    sfa_1g25, at 912325f (--only rtl, 205 s):
-    PASS  rtl          6 of 6 items passed, 205 s
-            pass registers: 8389 of 8389 registers' next states proved equal to the RTL
+    sfa_1g25, at 912325f (signoff run signoff/sfa_1g25_eco1.toml --release -j 8):
+    PASS  rtl          6 of 6 items passed, 1685 s
+    PASS  faults       7 of 7 items passed, 473 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sfa_1g25_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
-The grade's ``--release`` run, started at the same commit, had passed
-lock, design, bench, coverage, placement, equiv, grid, crossings, lvs,
-sdc and power when this record was written, and its verdict was not
-seen.
+The grade's rtl check had also passed alone with the entry before
+(``--only rtl``, 205 s, 8389 of 8389 registers).
 
 Before and after
 ----------------
@@ -333,4 +333,4 @@ Not run
 The base configurations, ``signoff/sfa.toml`` and ``signoff/sfa_1g25.toml``,
 were not run on R21's base databases; the release is the ECO's database.
 ``make check-frozen`` was not run, because it compares with release 1.1.
-The grade's pictures were not redrawn. The grade's ``--release`` verdict was not seen. A CI run on a clean clone of ``25975c1`` passed (7 passed, 0 failed); the later commits change the sign-off configurations, records, documents, pictures and picture scripts.
+The grade's pictures were not redrawn. A CI run on a clean clone of ``25975c1`` passed (7 passed, 0 failed); the later commits change the sign-off configurations, records, documents, pictures and picture scripts.

@@ -28,7 +28,7 @@ release 1.0 (R10).
 | 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | signed off for release at commit `3a9863f` (R15) |
 | 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | signed off for release at commit `72cc502` (R19) |
 | 1.3 | the power-up fix (design review SR-3): each clock domain takes no copy from the other while the other's reset pin is low; both grades laid out anew in 1.0's outline and pins, with ECO 1's stages | signed off for release at commit `2944ea3` (R20); a ring pin released within one core cycle after its fourth sampling edge still lets the core take undefined settings, mended in 1.4 |
-| 1.4 | the reset crossings mended (design review SR-3): the core also waits for the ring domain's own reset to end, and the ring for the core's counter-open flag, so the pins may be released at any phase; both grades laid out anew (R21) | `sfa`: **signed off for release** at commit `8a3ad59` (R21, `SIGNOFF PASS sfa_eco1: 31 passed` with `--release`); `sfa_1g25`: `--release` run not finished when this was written (see Status) |
+| 1.4 | the reset crossings mended (design review SR-3): the core also waits for the ring domain's own reset to end, and the ring for the core's counter-open flag, so the pins may be released at any phase; both grades laid out anew (R21) | **signed off for release**: `sfa` at `8a3ad59` and `sfa_1g25` at `912325f` (R21, `SIGNOFF PASS sfa_eco1: 31 passed` and `SIGNOFF PASS sfa_1g25_eco1: 31 passed` with `--release`), sign-off run again on builds from a clean checkout of `f92d3c3` (see Status) |
 
 Release 1.4's RTL changed at `ab1d546`, so run R21 laid out both grades
 anew, each in a fresh clone of `f92d3c3` with no build folder, at 8
@@ -36,7 +36,7 @@ threads, side by side on one machine, in one run each: the flow through the
 leakage stage, ECO 1's stages on that database, the views, sign-off with
 `--record` and the own checks (`make signoff ECO=eco1
 SIGNOFF_MODE=--record`, with `GRADE=sfa_1g25` for the grade). Both builds
-ran every stage in one go. Sign-off's `rtl` check failed both `--record` runs on the names of three stage-1 delay lines, and every other check passed. From `8a3ad59` the sign-off configurations list those lines under `[[retimed]]`, and `signoff run signoff/sfa_eco1.toml --release` on `sfa`'s build then gave `SIGNOFF PASS` (faults 7 of 7, record 16 of 16). On the grade's build, `--only rtl` with the entry passed, and its `--release` run was still going when this was written.
+ran every stage in one go. Sign-off's `rtl` check failed both `--record` runs on the names of three stage-1 delay lines, and every other check passed. From `8a3ad59` the sign-off configurations list those lines under `[[retimed]]`, and `signoff run signoff/sfa_eco1.toml --release` on `sfa`'s build then gave `SIGNOFF PASS` (faults 7 of 7, record 16 of 16). `signoff run signoff/sfa_1g25_eco1.toml --release` on the grade's build at `912325f` gave `SIGNOFF PASS` too (faults 7 of 7, record 16 of 16).
 
 Later commits change no stage input: `25975c1` rewords comments in the RTL
 with its line count kept, and its synthesis equals `f92d3c3`'s byte for
@@ -82,7 +82,7 @@ holds the recorded figures.
 | routing | no overflow, no marker | overflow 0, 0 markers, 0 DRC violations | the same | met |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | met |
 | mutants | 85% of 30 and 70% of 20 on control | 30 of 30 and 19 of 20 on control; the survivor is the ingress mutant that `make check-formal` proves equivalent, which sign-off proved in an earlier run on the same RTL | 30 of 30 and 19 of 20 on control, the same survivor | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS sfa_eco1: 31 passed` with `--release` at `8a3ad59` (faults 7 of 7, record 16 of 16); own checks 8 of 8 besides sign-off | `--record` run: 29 passed, `rtl` failed; `rtl` with `[[retimed]]` passed (`--only rtl`); `--release` not yet seen; own checks 8 of 8 besides sign-off | met for `sfa`, open for the grade |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS sfa_eco1: 31 passed` with `--release` at `8a3ad59` (faults 7 of 7, record 16 of 16); own checks 8 of 8 besides sign-off | `SIGNOFF PASS sfa_1g25_eco1: 31 passed` with `--release` at `912325f` (faults 7 of 7, record 16 of 16); own checks 8 of 8 besides sign-off | met |
 
 ## ECO 1 stages
 
@@ -119,7 +119,7 @@ R19, and those of release 1.3 in R20's.
 
 ## Status
 
-Release 1.4's `sfa` is **signed off for release** (`runs/r21_release_1_4.rst`). Its grade `sfa_1g25` passed every check of its `--record` run but `rtl`, which passed on its own once the delay lines were listed, and its `--release` run had not ended when this was written, so the grade of release 1.4 is not yet signed off; release 1.3's grade (`2944ea3`) is the last one signed off. The reset crossings are mended in the RTL: each domain
+Both grades of release 1.4 are **signed off for release** (`runs/r21_release_1_4.rst`), by sign-off run again with `--release` on R21's builds once the delay lines were listed under `[[retimed]]`. The reset crossings are mended in the RTL: each domain
 takes no copy from the other while the other's reset pin reads low, the
 core also waits for a copy of the ring's last reset flop, and the ring for
 the core's counter-open flag (interface specification, Resets; design
@@ -137,7 +137,6 @@ Open:
   pass came from sign-off run again on that build at `8a3ad59`. A rebuild
   of both grades from a clean checkout of `8a3ad59` or later (about 4 h 30
   min side by side) is still to be run.
-* `sfa_1g25` of release 1.4: `signoff run signoff/sfa_1g25_eco1.toml --release` on R21's build, at `912325f`, had passed 11 checks when this was written; its verdict is not in this commit.
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
   889 ps; both grades are built with `N_HYP` = 1 (integration notes, Known
   limits).
