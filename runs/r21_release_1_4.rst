@@ -213,8 +213,8 @@ rerouted in ``sfa`` and 71, 2 and 177 in the grade. Faults passed 6 of 6
 (the scan fault is planted only with ``--release``). The mutant check
 caught 30 of 30 and 19 of 20 on control in each grade; the survivor is
 mutant 102, the ingress ``synced`` mutant that ``make check-formal``
-proves invisible and that the check proved equivalent itself on
-``ab1d546`` earlier in the session.
+proves invisible and that the check proved equivalent itself in an
+earlier sign-off run on ``ab1d546`` (``--only`` with the bench checks).
 
 Release sign-off
 ~~~~~~~~~~~~~~~~

@@ -133,8 +133,9 @@ the ring takes the counter request through three flops.
 Open:
 
 * No `make signoff` run from a clean checkout has yet given `SIGNOFF PASS`
-  for release 1.4: R21's runs at `f92d3c3` failed `rtl` only, and `sfa`'s
-  pass came from sign-off run again on that build at `8a3ad59`. A rebuild
+  for release 1.4: R21's runs at `f92d3c3` failed `rtl` only, and the
+  passes came from sign-off run again on those builds at `8a3ad59` and
+  `912325f`. A rebuild
   of both grades from a clean checkout of `8a3ad59` or later (about 4 h 30
   min side by side) is still to be run.
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
