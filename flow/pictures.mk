@@ -7,9 +7,8 @@ UNIT_IMAGE_BOXES := $(FLOW_BUILD)/final_units.boxes
 .PHONY: unit-image
 
 # The die by unit: the macros outlined and named, each unit's cells in its
-# own colour, no supply grid. doc/layout_units.png is R10's final database,
-# drawn with make unit-image UNIT_IMAGE_PNG=doc/layout_units.png, and
-# doc/layout_units_1g25.png is R14's, drawn with GRADE=sfa_1g25 added.
+# own colour, no supply grid. The README names the run behind each picture
+# in doc/.
 unit-image:
 	@mkdir -p $(FLOW_BUILD)/logs
 	SFA_UNIT_DB=$(UNIT_IMAGE_DB) SFA_UNIT_RTL=rtl/sfa.sv SFA_UNIT_BOXES=$(UNIT_IMAGE_BOXES) \

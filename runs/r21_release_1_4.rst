@@ -333,4 +333,6 @@ Not run
 The base configurations, ``signoff/sfa.toml`` and ``signoff/sfa_1g25.toml``,
 were not run on R21's base databases; the release is the ECO's database.
 ``make check-frozen`` was not run, because it compares with release 1.1.
-The grade's pictures were not redrawn. A CI run on a clean clone of ``25975c1`` passed (7 passed, 0 failed); the later commits change the sign-off configurations, records, documents, pictures and picture scripts.
+The grade's pictures were drawn from its build after sign-off (``make
+unit-image`` and ``make eco-image`` with ``ECO=eco1 GRADE=sfa_1g25``) and
+committed later. A CI run on a clean clone of ``25975c1`` passed (7 passed, 0 failed); the later commits change the sign-off configurations, records, documents, pictures and picture scripts.

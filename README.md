@@ -14,8 +14,8 @@ placement and pin list: `sfa` at 1.125 GHz and `sfa_1g25` at 1.25 GHz.
 
 The picture is `sfa`'s final database of release 1.4 (R21) by unit, with the
 macros outlined and named (`make unit-image ECO=eco1`).
-`doc/layout_units_1g25.png` is the grade's (R20), and `doc/layout_eco1_sfa.png`
-(R21) and `doc/layout_eco1_1g25.png` (R20) mark the cells that ECO 1's stages
+`doc/layout_units_1g25.png` is the grade's (R21), and `doc/layout_eco1_sfa.png`
+and `doc/layout_eco1_1g25.png` (R21) mark the cells that ECO 1's stages
 added or resized in each grade (`make eco-image ECO=eco1`, with
 `GRADE=sfa_1g25` for the grade). `doc/layout_routed.png` is the routed GDS of
 release 1.0 (R10).
