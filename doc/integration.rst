@@ -496,7 +496,10 @@ Release 1.4
 
 Release 1.4 mends the reset crossings (design review, SR-3), so both grades
 were laid out anew from the RTL (R21) in release 1.0's outline, macros and
-pins, and ECO 1's stages ran on those layouts. The pins, the outline, the
+pins, and ECO 1's stages ran on those layouts. Release 1.4 is commit
+``4958000``, from whose clean checkouts run R22 built both grades again,
+equal to R21's databases byte for byte, and signed them off for release.
+The pins, the outline, the
 macros and the port budgets are unchanged. The clock tree is new, and the
 top level should balance to these figures, read by sign-off on R21's
 final databases (ps):

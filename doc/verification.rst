@@ -395,3 +395,6 @@ Draws of the recorded runs
    * - R21 (both grades laid out anew with the reset crossings mended, release 1.4)
      - 30 of 30, 19 of 20 on control, in each grade
      - one that the check proved equivalent itself, and survivor 102, the ``synced`` mutant above, left undecided, in each grade
+   * - R22 (both grades, release 1.4 from clean checkouts)
+     - 30 of 30 in each grade, 20 of 20 on control in ``sfa`` and 19 of 20 in ``sfa_1g25``
+     - one that the check proved equivalent itself in each grade, and in the grade survivor 102 left undecided

@@ -306,6 +306,29 @@ the tap cells; area is the standard-cell area.
      - 51,559
      - 7,617
 
+   * - R22
+     - ``ab1d546``
+     - release 1.4, one ``make signoff`` from a clean checkout of ``4958000``
+       in each grade, both databases equal to R21's: ``sfa_eco1`` (``SIGNOFF PASS``)
+     - +5.0
+     - 0
+     - +7.5 ps at FF
+     - 0
+     - 0
+     - 51,617
+     - 7,558
+
+   * - R22
+     - ``ab1d546``
+     - release 1.4, the same for ``sfa_1g25_eco1`` (``SIGNOFF PASS``)
+     - +5.0
+     - 0
+     - +7.8 ps at FF
+     - 0
+     - 0
+     - 51,559
+     - 7,617
+
 Records:
 
 * R01: the trial synthesis and the choice of ``N_HYP`` (r01_trial_synthesis).
@@ -346,3 +369,5 @@ Records:
 * R21: release 1.4, both grades laid out with the reset crossings mended,
   the sign-off entry for the stage-1 delay lines' names, and the release
   sign-off (r21_release_1_4).
+* R22: release 1.4 built and signed off by one ``make signoff`` from a clean
+  checkout in each grade (r22_release_1_4).

@@ -12,10 +12,11 @@ placement and pin list: `sfa` at 1.125 GHz and `sfa_1g25` at 1.25 GHz.
 
 ![Layout by unit](doc/layout_units.png)
 
-The picture is `sfa`'s final database of release 1.4 (R21) by unit, with the
-macros outlined and named (`make unit-image ECO=eco1`).
-`doc/layout_units_1g25.png` is the grade's (R21), and `doc/layout_eco1_sfa.png`
-and `doc/layout_eco1_1g25.png` (R21) mark the cells that ECO 1's stages
+The picture is `sfa`'s final database of release 1.4 by unit, with the
+macros outlined and named (`make unit-image ECO=eco1`, drawn the same from
+R21's and R22's builds).
+`doc/layout_units_1g25.png` is the grade's, and `doc/layout_eco1_sfa.png`
+and `doc/layout_eco1_1g25.png` mark the cells that ECO 1's stages
 added or resized in each grade (`make eco-image ECO=eco1`, with
 `GRADE=sfa_1g25` for the grade). `doc/layout_routed.png` is the routed GDS of
 release 1.0 (R10).
@@ -28,20 +29,23 @@ release 1.0 (R10).
 | 1.1 | 1.0 and the grade `sfa_1g25`, 800 ps, in 1.0's outline and pins | signed off for release at commit `3a9863f` (R15) |
 | 1.2 | ECO 1 on 1.1's layouts of both grades: `snap_ready` met from the mean clock arrival, at least 6 ps of hold at FF, the scan enable timed at 200 MHz | signed off for release at commit `72cc502` (R19) |
 | 1.3 | the power-up fix (design review SR-3): each clock domain takes no copy from the other while the other's reset pin is low; both grades laid out anew in 1.0's outline and pins, with ECO 1's stages | signed off for release at commit `2944ea3` (R20); a ring pin released within one core cycle after its fourth sampling edge still lets the core take undefined settings, mended in 1.4 |
-| 1.4 | the reset crossings mended (design review SR-3): the core also waits for the ring domain's own reset to end, and the ring for the core's counter-open flag, so the pins may be released at any phase; both grades laid out anew (R21) | **signed off for release**: `sfa` at `8a3ad59` and `sfa_1g25` at `912325f` (R21, `SIGNOFF PASS sfa_eco1: 31 passed` and `SIGNOFF PASS sfa_1g25_eco1: 31 passed` with `--release`), sign-off run again on builds from a clean checkout of `f92d3c3` (see Status) |
+| 1.4 | the reset crossings mended (design review SR-3): the core also waits for the ring domain's own reset to end, and the ring for the core's counter-open flag, so the pins may be released at any phase; both grades laid out anew (R21) | **signed off for release** at commit `4958000` (R22): one `make signoff` run from a clean checkout in each grade gave `SIGNOFF PASS sfa_eco1: 31 passed` and `SIGNOFF PASS sfa_1g25_eco1: 31 passed` with `--release`, and the own checks passed |
 
 Release 1.4's RTL changed at `ab1d546`, so run R21 laid out both grades
-anew, each in a fresh clone of `f92d3c3` with no build folder, at 8
-threads, side by side on one machine, in one run each: the flow through the
-leakage stage, ECO 1's stages on that database, the views, sign-off with
-`--record` and the own checks (`make signoff ECO=eco1
-SIGNOFF_MODE=--record`, with `GRADE=sfa_1g25` for the grade). Both builds
-ran every stage in one go. Sign-off's `rtl` check failed both `--record` runs on the names of three stage-1 delay lines, and every other check passed. From `8a3ad59` the sign-off configurations list those lines under `[[retimed]]`, and `signoff run signoff/sfa_eco1.toml --release` on `sfa`'s build then gave `SIGNOFF PASS` (faults 7 of 7, record 16 of 16). `signoff run signoff/sfa_1g25_eco1.toml --release` on the grade's build at `912325f` gave `SIGNOFF PASS` too (faults 7 of 7, record 16 of 16).
+anew from a clean checkout of `f92d3c3` and wrote their figures to
+`runs/signoff.csv` with `--record`. Sign-off's `rtl` check failed those
+runs on the names of three stage-1 delay lines, which the sign-off
+configurations list under `[[retimed]]` from `8a3ad59`. Run R22 then built
+both grades again, each in a fresh clone of `4958000` with no build folder,
+at 8 threads, side by side on one machine, with one `make signoff ECO=eco1
+NUM_CORES=8` each (`GRADE=sfa_1g25` added for the grade). Both gave
+`SIGNOFF PASS` with `--release` (faults 7 of 7, record 16 of 16), the own
+checks passed 8 of 8 in each, and every final database equals R21's byte
+for byte (`runs/r22_release_1_4.rst`).
 
-Later commits change no stage input: `25975c1` rewords comments in the RTL
-with its line count kept, and its synthesis equals `f92d3c3`'s byte for
-byte (md5 `d5b23ea9...`). The others change documents, records, pictures
-and their scripts, `runs/signoff.csv` and the sign-off configurations.
+Later commits change no stage input. They change the grade's pictures, a
+comment in the picture target, documents and records, and `.ci/run`
+passed on a clean clone of `7f530d7` (7 passed, 0 failed).
 
 Releases 1.0 to 1.2 carry the RTL before the power-up fix, which needs the
 core reset released at least 5 ring cycles after the ring reset at
@@ -55,10 +59,11 @@ compares a rebuild with release 1.1's databases.
 Timing figures are sign-off's, on extracted parasitics with 5% OCV, and
 paths that touch the SRAM macros are estimates because the macros have a
 typical view only. They come from the ECO databases of run R21, the
-product of release 1.4 (`runs/r21_release_1_4.rst`). `runs/signoff.csv`
+product of release 1.4 (`runs/r21_release_1_4.rst`), which R22 rebuilt
+byte for byte and signed off from a clean checkout. `runs/signoff.csv`
 holds the recorded figures.
 
-| target | specification | `sfa` (R21) | `sfa_1g25` (R21) | status |
+| target | specification | `sfa` (R21, R22) | `sfa_1g25` (R21, R22) | status |
 |---|---|---|---|---|
 | throughput | one snapshot per 1,024 cycles | 1,024 cycles (`FIGURE snapshot_cycles`) | the same RTL and bench | met |
 | bit-exact with the model | every beam, every report | the bench's 16 runs pass on the RTL, and on the synthesized and final netlists from random starts (sign-off's `gatesim`) | the same, on the grade's netlists | met |
@@ -81,8 +86,8 @@ holds the recorded figures.
 | static IR drop | within 3% per rail | 1.34% (9.4 mV); an estimate, macros at 2.5 and 1.0 mW | 1.50% (10.5 mV); an estimate, macros at 2.8125 and 1.125 mW | met |
 | routing | no overflow, no marker | overflow 0, 0 markers, 0 DRC violations | the same | met |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | met |
-| mutants | 85% of 30 and 70% of 20 on control | 30 of 30 and 19 of 20 on control; the survivor is the ingress mutant that `make check-formal` proves equivalent, which sign-off proved in an earlier run on the same RTL | 30 of 30 and 19 of 20 on control, the same survivor | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS sfa_eco1: 31 passed` with `--release` at `8a3ad59` (faults 7 of 7, record 16 of 16); own checks 8 of 8 besides sign-off | `SIGNOFF PASS sfa_1g25_eco1: 31 passed` with `--release` at `912325f` (faults 7 of 7, record 16 of 16); own checks 8 of 8 besides sign-off | met |
+| mutants | 85% of 30 and 70% of 20 on control | 30 of 30 and 20 of 20 on control in R22, where sign-off proved the ingress mutant equivalent (R21 left it undecided, 19 of 20) | 30 of 30 and 19 of 20 on control in R21 and R22; the survivor is the ingress mutant that `make check-formal` proves equivalent | met |
+| sign-off | `SIGNOFF PASS` from one `make signoff` run | `SIGNOFF PASS sfa_eco1: 31 passed` with `--release` at `4958000` (R22, faults 7 of 7, record 16 of 16); own checks 8 of 8 besides sign-off | `SIGNOFF PASS sfa_1g25_eco1: 31 passed` with `--release` at `4958000` (R22, faults 7 of 7, record 16 of 16); own checks 8 of 8 besides sign-off | met |
 
 ## ECO 1 stages
 
@@ -119,7 +124,10 @@ R19, and those of release 1.3 in R20's.
 
 ## Status
 
-Both grades of release 1.4 are **signed off for release** (`runs/r21_release_1_4.rst`), by sign-off run again with `--release` on R21's builds once the delay lines were listed under `[[retimed]]`. The reset crossings are mended in the RTL: each domain
+Both grades of release 1.4 are **signed off for release**: one `make
+signoff` run from a clean checkout of `4958000` in each grade gave
+`SIGNOFF PASS` with `--release` and passed the own checks
+(`runs/r22_release_1_4.rst`). The reset crossings are mended in the RTL: each domain
 takes no copy from the other while the other's reset pin reads low, the
 core also waits for a copy of the ring's last reset flop, and the ring for
 the core's counter-open flag (interface specification, Resets; design
@@ -127,17 +135,11 @@ review SR-3). The pins may therefore be released in either order and at
 any phase. The four-state reset simulation releases the ring pin at eight
 points within one core cycle after its fourth sampling edge as well. Five
 of those runs fail on release 1.3's final netlists and all twelve pass on
-R21's. A counter read is now current within 100 ns (80 ns before), since
+R21's and R22's. A counter read is now current within 100 ns (80 ns before), since
 the ring takes the counter request through three flops.
 
 Open:
 
-* No `make signoff` run from a clean checkout has yet given `SIGNOFF PASS`
-  for release 1.4: R21's runs at `f92d3c3` failed `rtl` only, and the
-  passes came from sign-off run again on those builds at `8a3ad59` and
-  `912325f`. A rebuild
-  of both grades from a clean checkout of `8a3ad59` or later (about 4 h 30
-  min side by side) is still to be run.
 * At `N_HYP` = 3 and 5 the correlator is correct but not pipelined for
   889 ps; both grades are built with `N_HYP` = 1 (integration notes, Known
   limits).
@@ -145,8 +147,9 @@ Open:
   delay lines, which synthesis names as one flattened register per line,
   and failed R21's `--record` runs on 150 registers. The sign-off
   configurations list those lines under `[[retimed]]` from `8a3ad59`, and
-  the check then proves every register of both builds equal to the RTL.
-  R20's netlist had the same names and passed without the entry.
+  the check then proves every register of both builds equal to the RTL
+  (R21 again, and R22). R20's netlist had the same names and passed
+  without the entry.
 * ECO 1's route moves wires of nets whose pins did not change: 27 in
   `sfa` and 32 in the grade in R21, the `core_clk` root and parts of
   the `ring_clk` tree among them. Three attempts did not close it (R16's
@@ -157,8 +160,9 @@ Open:
   goal and under the 10 ps that the flow aims for, because the ECO's new
   wires move the paths that the repair left at 10.0 ps.
 * One control mutant (the ingress survivor) was left undecided by sign-off
-  in R21's runs of both grades; `make check-formal` proves it equivalent, and the
-  bars (70% on control) are met.
+  in R21's runs of both grades and in R22's run of the grade, and proved
+  equivalent in R22's run of `sfa`. `make check-formal` proves it
+  equivalent, and the bars (70% on control) are met.
 * The 520 ps ingress budget of the grade rests on the channelizer's path
   also taking 65% of the faster period, which the top level must confirm.
 * The leakage stage's report prints "scan_en 1 at 889 ps" for the shift
