@@ -76,8 +76,9 @@ are described in the verification plan.
      - A counter read cannot cross to ``core_clk`` and back within the node's
        two-cycle latency.
      - serious
-     - Ring-domain copies of the counters, refreshed continuously and at most
-       80 ns old.
+     - Ring-domain copies of the counters, refreshed continuously. A read
+       returns a value that was current in the 100 ns before its header
+       flit.
      - runs ``detect``, ``framing`` and ``resets`` (counter reads)
    * - DR-10
      - A node that counts flits alone loses frame alignment for good after a

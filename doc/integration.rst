@@ -526,8 +526,9 @@ final databases (ps):
      - 56.1
      - 40.7
 
-A counter read over the ring is now current within 100 ns, and the copies
-read 0 within 100 ns of a core reset (interface specification, Registers).
+The age of a counter read over the ring, and the time the copies take to
+read 0 after a core reset, are given in the interface specification,
+Registers.
 The other figures of this page that name a run come from the layouts of
 releases 1.1 and 1.2 (R10, R14, R16, R17). Release 1.4's timing, power and
 Vt figures are in the README's Targets table and R21's record, and release

@@ -315,7 +315,7 @@ Registers
 Unused bits read 0. The counters wrap at 2^32 and are cleared only by a core
 reset. Their values are kept on ``core_clk`` and copied continuously into the
 ring domain by a handshake, so a read returns a counter value that was current
-no earlier than 100 ns before the header flit arrived. After a core reset the
+at some time in the 100 ns before the header flit arrived. After a core reset the
 copies read 0 within 100 ns. Each synchronizer that resolves a change one edge
 late adds one cycle of its clock to these figures.
 

@@ -135,8 +135,9 @@ review SR-3). The pins may therefore be released in either order and at
 any phase. The four-state reset simulation releases the ring pin at eight
 points within one core cycle after its fourth sampling edge as well. Five
 of those runs fail on release 1.3's final netlists and all twelve pass on
-R21's and R22's. A counter read is now current within 100 ns (80 ns before), since
-the ring takes the counter request through three flops.
+R21's and R22's. A counter read returns a value that was current at some
+time in the 100 ns before its header flit arrived (interface specification,
+Registers).
 
 Open:
 
